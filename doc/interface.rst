@@ -1,0 +1,259 @@
+Interface
+=========
+
+Arnprior-SSL is seen from outside through a TDM receive port, a register ring
+and a report-ready flag. This chapter gives what a verification engineer or a
+host driver needs: pins, the two serial formats, the register map, the report,
+the behaviour of each reset, and the outcome wherever two requests meet on one
+resource.
+
+Pins
+----
+
+Every signal pin passes through a pad of the kit's I/O library. Inputs are
+sampled on the rising edge of their clock.
+
+=================  =========  ===========  ==========================================
+pin                direction  clock        function
+=================  =========  ===========  ==========================================
+``core_clk``       in                      processing clock, 153.6 MHz
+``tdm_bclk``       in                      TDM bit clock, 4.096 MHz
+``ring_clk``       in                      register ring clock, 10 MHz
+``rst_n``          in         async        chip reset, active low
+``tdm_data``       in         tdm_bclk     serial samples
+``tdm_fsync``      in         tdm_bclk     frame sync, high for bit 0 of slot 0
+``ring_in``        in         ring_clk     ring frames from the previous node
+``ring_out``       out        ring_clk     ring frames to the next node
+``report_ready``   out        ring_clk     a report is waiting to be read
+``scan_en``        in         static       scan shift enable, low in operation
+``test_mode``      in         static       bypasses reset synchronizers, low in operation
+``scan_in[7:0]``   in         shift clocks scan chain inputs
+``scan_out[7:0]``  out        shift clocks scan chain outputs
+=================  =========  ===========  ==========================================
+
+Chains 0 to 5 are clocked by ``core_clk``, chain 6 by ``tdm_bclk`` and chain
+7 by ``ring_clk``. The three clocks are asynchronous to each other. The design
+works with ``tdm_bclk`` and ``ring_clk`` at any rate up to ``core_clk``.
+
+TDM format
+----------
+
+A TDM frame has eight slots of 32 bit clocks, 256 bits in all. Slot ``s``
+carries microphone ``s``. Its first 12 bits are the sample, two's complement,
+most significant bit first. The remaining 20 bits are ignored. ``tdm_fsync`` is
+high while bit 0 of slot 0 is sampled and low for the other 255 bits.
+
+The receiver locks on the first bit sampled with ``tdm_fsync`` high and then
+expects ``tdm_fsync`` every 256 bits. Either of the following is a frame-sync
+error: ``tdm_fsync`` high at any other bit, or low at the bit where it is
+expected. On an error the partial frame is discarded and the 8-bit saturating
+count ``SYNC_ERRORS`` increments. If ``tdm_fsync`` was high, that bit starts a
+new frame. If it was low, the receiver waits for the next ``tdm_fsync``.
+
+A frame is complete when bit 255 has been sampled in lock. It then crosses to
+``core_clk`` as a whole.
+
+Hops
+----
+
+A hop is 160 consecutive frames, counted from the release of reset or of soft
+reset. The hop number (16 bits, wrapping) of the hop that ends with the
+``160 * h``-th frame is ``h``. At the end of every hop the chip decides whether
+to process it:
+
+* The energy of a microphone is the sum of the squares of its 160 samples in
+  the hop (unsigned, 32 bits).
+* The hop is *processed* when the largest of the eight energies is at least
+  ``ENERGY_THRESHOLD`` and no earlier hop is still being processed.
+* A hop that passes the threshold while an earlier hop is still in flight is
+  *skipped*. ``OVERRUN_COUNT`` increments, and the next report has the
+  ``skipped`` flag.
+* A hop below the threshold is *gated*. The tracker is updated without a
+  candidate and the report is written at once.
+
+A processed hop works on the 512 most recent samples of every microphone. Frame
+positions that lie before the release of reset or soft reset are taken as
+zero. The report of a processed hop is written when its grid search and
+tracker update are complete. The latency from the ``tdm_bclk`` edge that
+samples bit 11 of slot 7 of the hop's last frame to the rising edge of
+``report_ready`` is at most 15,360 ``core_clk`` cycles with two lanes and
+24,576 with one.
+
+Ring format
+-----------
+
+The ring is a chain of nodes, each of which forwards ``ring_in`` to
+``ring_out`` through one register. A frame has 64 bits, sent most significant
+field first:
+
+==========  ==================================================
+bits        field
+==========  ==================================================
+0           start, always 1
+1           write (1) or read (0)
+2 to 9      register address, most significant bit first
+10 to 31    reserved, sent as 0 and forwarded unchanged
+32 to 63    data, most significant bit first
+==========  ==================================================
+
+Between frames ``ring_in`` is low. A new frame may start in the bit after bit
+63 of the previous one.
+
+* A write frame is forwarded unchanged. Its data is written to the register
+  after bit 63 has been received.
+* In a read frame the host sends zero data. The node replaces bits 32 to 63 on
+  ``ring_out`` with the register's contents.
+
+After a reset of the ring domain the node forwards bits but accepts no frame
+until it has seen ``ring_in`` low for 64 consecutive bits. The host must leave
+at least 64 idle bits after ``rst_n`` rises before its first frame. A node that
+is released in the middle of traffic therefore never takes a data bit for a
+start bit. While the ring domain is in reset, ``ring_out`` and
+``report_ready`` are low.
+
+A ring access that arrives while the core domain is in reset (``rst_n``
+asserted, or not yet released through its synchronizer) is dropped: a write
+has no effect, a read returns zero, and the ring node's ``RING_DROPS`` count
+increments.
+
+Registers
+---------
+
+Registers are 32 bits wide. Writes to read-only or reserved addresses are
+ignored, and reads of reserved addresses return zero. The reset values hold
+after ``rst_n``. Soft reset changes no register except as stated.
+
+=======  ====================  ======  ============  ================================================
+address  name                  access  reset         contents
+=======  ====================  ======  ============  ================================================
+0x00     ``ID``                RO      0x41525031    chip identifier
+0x01     ``CONTROL``           RW      0             [0] ``soft_reset``
+0x02     ``ENERGY_THRESHOLD``  RW      0xFFFFFFFF    hop energy threshold, unsigned
+0x03     ``SCORE_MIN``         RW      0             [23:0] smallest score that is a detection, signed
+0x04     ``TRACK_PARAMS``      RW      0x00023204    [5:0] ``jump_dist``, [11:8] ``jump_hops``,
+                                                     [15:12] ``hold_hops``, [18:16] ``smooth_shift``
+0x05     ``DT_ADDR``           RW      0             [9:0] delay-table point of the next load
+0x06     ``DT_DATA_LO``        RW      0             delays of microphones 0 to 3, microphone m in [8m+7:8m]
+0x07     ``DT_DATA_HI``        RW      0             delays of microphones 4 to 7, microphone 4+m in [8m+7:8m];
+                                                     a write stores the point and increments ``DT_ADDR``
+0x08     ``STATUS``            RO      0             [0] a hop is in flight, [1] a report is unread
+0x09     ``OVERRUN_COUNT``     RO      0             [15:0] skipped hops, saturating
+0x0A     ``DROP_COUNT``        RO      0             [15:0] TDM frames dropped, saturating
+0x0B     ``SYNC_ERRORS``       RO      0             [7:0] TDM frame-sync errors, saturating
+0x0C     ``SEPARATION``        RO      0             reserved for the second talker
+0x0D     ``RING_DROPS``        RO      0             [15:0] ring accesses dropped, saturating
+0x10     ``REPORT0_W0``        RO      0             report word 0; a read latches the whole report
+0x11     ``REPORT0_W1``        RO      0             report word 1, from the latch
+0x12     ``REPORT0_W2``        RO      0             report word 2, from the latch
+0x13     ``REPORT0_W3``        RO      0             report word 3, from the latch
+0x14-17  ``REPORT1_W0-W3``     RO      0             reserved for the second talker
+=======  ====================  ======  ============  ================================================
+
+``soft_reset`` holds the sequencer, the lanes, the grid engine, the tracker and
+the sample writer in reset for as long as it is 1. The host writes 1 and then
+0. Registers, the delay table, the frame-buffer contents and the core side of
+both clock-domain crossings are kept. While ``soft_reset`` is 1 every core
+clock gate is open.
+
+A TDM frame is dropped, and counted in ``DROP_COUNT``, when it crosses while
+the sample writer is in soft reset, or while the frame before it is still held
+because the snapshot owns the frame buffer. The second case cannot happen with
+``tdm_bclk`` at or below the core rate.
+
+``SYNC_ERRORS`` is counted in the ``tdm_bclk`` domain and read through a Gray
+code crossing, so a read may return a count up to a few frames old.
+``RING_DROPS`` is kept in the ring node.
+
+Report
+------
+
+Every hop writes one report into the report register of the core. A report
+that is written sets the *unread* flag. A read of ``REPORT0_W0`` copies the
+whole report into the read latch, returns word 0 and clears the flag. Words 1
+to 3 are read from the latch. ``report_ready`` is the unread flag synchronized
+into ``ring_clk`` and driven from a register, so it can stay high for up to
+three ring cycles after the read of word 0 has ended.
+
+====  =========  ==============================================================
+word  bits       contents
+====  =========  ==============================================================
+0     [31:24]    flags (below)
+0     [15:0]     hop number
+1     [9:0]      track point, ``{range[1:0], elevation[1:0], azimuth[5:0]}``
+1     [19:10]    track azimuth in sixteenths of an azimuth step
+1     [29:20]    best point of this hop
+2     [31:0]     best score of this hop, sign-extended from 24 bits
+3     [31:0]     largest microphone energy of this hop
+====  =========  ==============================================================
+
+Fields of a gated hop that belong to the grid search (best point, best score)
+are zero.
+
+====  ===========  ==========================================================
+flag  name         set when
+====  ===========  ==========================================================
+0     ``valid``    the track is valid after this hop
+1     ``processed``  the hop was processed
+2     ``detect``   the best score reached ``SCORE_MIN``
+3     ``jump``     the track jumped to the new point
+4     ``held``     the track was kept without taking the new point
+5     ``new``      the track started at this hop
+6     ``skipped``  a hop was skipped since the previous report
+7     ``lost``     the track was dropped at this hop
+====  ===========  ==========================================================
+
+Point numbering
+---------------
+
+The grid has 1,024 points. Point ``p`` has azimuth index ``p[5:0]``,
+elevation index ``p[7:6]`` and range index ``p[9:8]``. The delay table holds,
+for each point, the arrival delay of every microphone in eighths of a sample
+(unsigned, 0 to 255). The microphone pairs are numbered in the order
+(0,1), (0,2), ... (0,7), (1,2), ... (6,7), from 0 to 27.
+
+Tracker
+-------
+
+The tracker keeps a valid bit, the azimuth in sixteenths (``az_f``), the
+elevation and range indices, a miss count and a jump count. A hop is a
+*detection* when it was processed and its best score is at least
+``SCORE_MIN``. With ``a``, ``e`` and ``r`` the indices of the best point:
+
+* Detection and no valid track: the track starts at the point, ``az_f = 16a``,
+  both counts are zero. Flags ``new`` and ``valid``.
+* Detection within ``jump_dist`` azimuth steps of ``az_f >> 4``:
+  ``az_f += (16a - az_f) >>> smooth_shift`` (arithmetic shift), elevation and
+  range are taken, both counts are zero.
+* Detection further away: the jump count increments. When it reaches
+  ``jump_hops`` the track moves to the point as a new one would, with flag
+  ``jump``, and the jump count is zero. Otherwise flag ``held``.
+* No detection: with a valid track the miss count increments (saturating at
+  15) and the jump count is zero. When the miss count exceeds ``hold_hops``
+  the track is dropped, with flag ``lost``. Otherwise flag ``held``.
+
+Where requests meet
+-------------------
+
+===========================  ================================================================
+resource                     outcome
+===========================  ================================================================
+frame-buffer port            The snapshot has the port for its 256 cycles. A frame that
+                             crosses meanwhile is held by the sample writer and written when
+                             the snapshot ends. The next frame is at least 256 cycles away.
+spectrum store, in place     A microphone's raw words are all read before its first bin is
+                             written. Lanes read from one macro while they write the other.
+GCC write queue              Each lane queues its lag writes, two entries a bank. The queue
+                             is never full when a lag arrives; a lost write is an assertion
+                             failure in the testbench.
+delay table                  A grid read wins. A ring write waits in a holding register and is
+                             written whole, all 64 bits, in the next cycle without a grid
+                             read on that macro. A second ring write cannot arrive within
+                             128 ring cycles.
+report register and latch    A new report and a read of word 0 in one cycle: the latch takes
+                             the old report, and the flag stays set for the new one.
+soft reset and a hop         The hop in flight is abandoned without a report. The tracker,
+in flight                    hop number and sample count restart.
+hop end during a frame       The hop is skipped and counted, as under Hops.
+lags beyond 16 samples       A pair lag is saturated to -128 to +128 eighths before the GCC
+                             word is chosen; +128 reads the high half of word 31.
+===========================  ================================================================

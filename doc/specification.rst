@@ -1,0 +1,265 @@
+Specification
+=============
+
+Arnprior-SSL locates a talker from eight microphones by GCC-PHAT and a steered
+response search over 1,024 grid points. Samples arrive at 16 kHz on one TDM
+port. Every 160 samples (one hop, 10 ms) whose short-term energy passes a
+threshold, the chip transforms a 512-sample frame of every microphone, forms
+the 28 pair cross-spectra, normalizes every bin to unit magnitude, transforms
+back, keeps 33 lags a pair, scores the grid and updates a track. Reports and
+configuration travel on a register ring. The chip is one flat level in IHP
+SG13G2, with its pad ring, at 153.6 MHz. The pins, serial formats, registers
+and report are in the Interface chapter.
+
+The base revision tracks one talker (``TALKERS = 1``). The final revision adds
+a second track with the same outline, pads, macros and power grid. ``LANES``
+sets the number of transform lanes, 1 or 2.
+
+Levels and names
+----------------
+
+=================================  =============================================
+item                               name
+=================================  =============================================
+chip level, with pads              ``arnprior``
+core below the pads                ``arnprior_core``
+modes                              ``func``, ``shift``
+clocks (SDC names equal the ports)  ``core_clk``, ``tdm_bclk``, ``ring_clk``
+base configuration                 ``signoff/arnprior.toml``
+final configuration                ``signoff/arnprior_dual.toml``
+=================================  =============================================
+
+Clocks and resets
+-----------------
+
+============  ===========  ==========  =========================================
+clock         frequency    period      domain
+============  ===========  ==========  =========================================
+core_clk      153.6 MHz    6.5104 ns   processing, all 20 SRAMs, register file
+tdm_bclk      4.096 MHz    244.14 ns   TDM receiver
+ring_clk      10 MHz       100 ns      ring node
+============  ===========  ==========  =========================================
+
+The clocks are asynchronous to each other. In ``shift`` all three run at
+25 MHz. Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns on every
+clock, with 5% on-chip variation.
+
+Each domain has a reset synchronizer on ``rst_n``: asynchronous assertion,
+release after two clock edges. ``test_mode`` passes ``rst_n`` straight through.
+The soft reset bit ``CONTROL[0]`` is combined with the core reset for the
+sequencer, lanes, grid engine, tracker and sample writer only.
+
+Crossings:
+
+=========================  ==============================  ==========================
+from                       to                              scheme
+=========================  ==============================  ==========================
+TDM frame (96 bits)        core sample writer              held data, toggle synchronized
+TDM sync-error count       core register file              Gray count, bit synchronizers
+ring request (address,     core register file              held data, toggle synchronized
+write, data)
+core read data             ring node                       held data, toggle synchronized
+core ready                 ring node                       level synchronizer
+report unread flag         ``report_ready``                level synchronizer
+=========================  ==============================  ==========================
+
+The core side of the TDM and ring crossings is reset by ``rst_n`` alone, never
+by soft reset. A crossing's edge detector keeps following the synchronized
+toggle while its logic is held in reset, so that no transfer is seen when the
+reset ends.
+
+Clock gating
+------------
+
+Five clock gates (kit cell ``sg13g2_slgcp_1`` behind ``clock_gate``) sit near
+the root of ``core_clk``: one for each lane, one for each grid-engine half (the
+tracker is on half 0's), and one for the spectrum-store and GCC-store
+interfaces. Each opens one cycle before its logic's first use in a hop and
+closes when the hop's report is written. Every gate is open while soft reset is
+active and while ``scan_en`` or ``test_mode`` is high. The frame-buffer and
+delay-table macros and their write paths, the TDM receiver, the sample writer
+with its energy accumulators, the sequencer, the register file and the ring
+node stay on the free-running clocks. This keeps idle standard-cell power below
+15% of full load.
+
+Data flow
+---------
+
+1. **TDM receiver** (``tdm_bclk``). Assembles eight 12-bit samples a frame and
+   hands each complete frame to ``core_clk`` in a 96-bit holding register with
+   a toggle.
+2. **Sample writer**. Writes each microphone's sample into the frame buffer
+   with a 12-bit mask, accumulates the hop energies, keeps a saturating count
+   of frames stored since reset (0 to 512) and signals the hop end after every
+   160th frame. While the snapshot owns the frame buffer, it holds the crossed
+   frame.
+3. **Snapshot**. Copies the 512 samples ending at the hop's last sample, oldest
+   first, from the frame buffer into the spectrum store in 256 cycles, all four
+   macros in parallel. Positions older than the stored-frame count are written
+   as zero.
+4. **Forward transforms**. Each lane windows a microphone's frame, transforms
+   it in a 512-point radix-2² single-path delay-feedback FFT and writes bins 0
+   to 255 back into the spectrum store over the microphone's own words.
+5. **Pairs**. Each lane forms ``X_i conj(X_j)`` bin by bin, normalizes it to
+   unit magnitude, builds the conjugate-symmetric 512-point sequence, runs it
+   through the same FFT (conjugated at the input, so it transforms backwards)
+   and writes the real output at lags -16 to +16 into the GCC store.
+6. **Grid engine**. Scores points by summing, over the 28 pairs, the GCC
+   interpolated at the pair lag that the delay table gives. A coarse pass
+   scores every fourth point; a fine pass scores the three neighbours on either
+   side of the four best coarse points.
+7. **Tracker**. Updates the track with the best point, and the sequencer
+   writes the report.
+
+Arithmetic
+----------
+
+The reference model (``model/kernels.py``) defines every value bit for bit.
+All shifts of signed values are arithmetic (towards minus infinity), and
+"saturate" clips to the 16-bit two's-complement range.
+
+* Window: ``w[n] = floor(32767 (0.5 - 0.5 cos(2 pi n / 512)) + 0.5)`` for
+  ``n <= 256`` and ``w[512 - n]`` above. The windowed sample is
+  ``(x w[n]) >> 11``, 16 bits.
+* Twiddles: ``Q[m] = floor(32767 cos(2 pi m / 512) + 0.5)`` for ``m`` from 0
+  to 128. ``W^m`` is ``(Q[m], -Q[128-m])`` in the first quadrant and follows
+  by symmetry in the others, so every stage uses one quarter-wave table.
+* FFT: decimation in frequency, radix 2², in stages of span 256 and 128, 64
+  and 32, 16 and 8, 4 and 2, then 1. Every butterfly halves its outputs. The
+  second butterfly of a pair multiplies the lower quarter of the difference
+  half by ``-j`` (negation saturated). After each pair, position
+  ``n3 + quarter (k1 + 2 k2)`` is multiplied by ``W^(step n3 (k1 + 2 k2))``
+  with ``step = 512 / size``, as ``saturate((a c - b s) >> 15)`` and
+  ``saturate((a s + b c) >> 15)``, for every position including ``m = 0``.
+  Output position ``p`` holds bin ``bitrev9(p)``.
+* Cross-spectrum: ``(ar br + ai bi, ai br - ar bi)``, 33 bits a part.
+* Unit magnitude: zero stays zero. Otherwise the pair is shifted so that the
+  larger magnitude has 15 bits, turned into the right half plane, and a 12-step
+  CORDIC vectoring its angle rotates ``(9949, 0)`` the opposite way, step by
+  step, to about 16,384 in magnitude. DC and bin 256 are zero.
+* Inverse: the sequence is conjugated (saturated) and transformed; the real
+  part of output ``n`` is the GCC at lag ``n`` (``n < 256``) or ``n - 512``.
+* Interpolation: the pair lag ``d_i - d_j`` in eighths is saturated to
+  ``[-128, 128]``; word ``w = min((lag >> 3) + 16, 31)``, fraction
+  ``f = lag - 8 (w - 16)`` (0 to 8), value ``lo + (((hi - lo) f) >> 3)``.
+* Score: the sum of the 28 pair values, 24 bits signed. Ties go to the lower
+  point number, both when ranking coarse candidates and for the best point.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that ties its BIST inputs off and its delay
+select to 1 and registers its read data with no logic in between. A read
+issued in cycle ``t`` is in the wrapper's ``rdata`` in cycle ``t + 2``. A write
+with ``we`` needs no read and leaves ``rdata`` unchanged.
+
+==============  ====================  =====  ======================================================
+store           macros                word   contents
+==============  ====================  =====  ======================================================
+frame buffer    4 x 1P 256x48         48     macro m: microphone 2m in words 0 to 127, 2m+1 in
+                                             128 to 255; frame f's sample of a microphone in word
+                                             ``(f >> 2) mod 128``, bits ``[12t+11:12t]``, ``t = f mod 4``
+spectrum store  4 x 1P 256x64         64     macro m: microphone 2m in words 0 to 127, 2m+1 in
+                                             128 to 255. Raw: frame sample ``4q+t`` in word q, bits
+                                             ``[16t+15:16t]``, sign-extended. Bins: bin ``2q`` in
+                                             ``[31:0]``, ``2q+1`` in ``[63:32]``, real part low
+delay lines     4 x 2P 256x32         32     two for each lane, the span-256 and span-128 stages;
+                                             one complex value, real part low
+GCC store       4 x 1P 256x32         32     pair p in bank ``2 (p >= 14) + (p mod 2)``, words
+                                             ``32 ((p mod 14) >> 1)`` onward; word w holds lag
+                                             ``w - 16`` in [15:0] and ``w - 15`` in [31:16]
+delay table     4 x 1P 256x64         64     point p in macro ``p[9:8]``, word ``p[7:0]``;
+                                             microphone m's delay in ``[8m+7:8m]``
+==============  ====================  =====  ======================================================
+
+At the slow corner the read access is 5.15 to 5.39 ns of the 6.51 ns period,
+so each read register is placed at its macro's pins and clocked from the same
+clock leaf, at most 0.25 ns apart.
+
+Schedule
+--------
+
+With two lanes, lane 0 transforms microphones 0, 2, 1, 3 (macros 0 and 1) and
+lane 1 microphones 4, 6, 5, 7 (macros 2 and 3), so that each lane reads one
+macro while it writes the other. Input runs one sample a cycle; the FFT runs
+without stalls and a frame's bins leave it a fixed latency after its samples.
+Then both lanes run their pairs in lockstep, lane 0 pairs 0 to 13 and lane 1
+pairs 14 to 27, on the same bin index: in every two cycles each spectrum macro
+reads the word of bins ``2q`` and ``2q+1`` of both its microphones, and both
+lanes take what they need. With one lane, lane 0 transforms microphones 0, 2,
+4, 6, 1, 3, 5, 7 and runs all 28 pairs. The inverse input of a pair is bin 0
+(zero), bins 1 to 255, zero, then the conjugates of bins 255 down to 1.
+
+The grid engine reads one delay-table word a point and sends it to both halves.
+Half 0 reads GCC banks 0 and 1, half 1 banks 2 and 3, each bank one word a
+cycle, so the four banks sum four pairs a cycle and a point takes seven
+cycles. The halves' sums are added once a point. The coarse pass covers points
+0, 4, ... 1020; the fine pass covers ``c - 3`` to ``c + 3`` (without ``c``,
+and within 0 to 1023) for each of the four best coarse points ``c`` in rank
+order.
+
+=============================================  ===========  ===========
+phase (core_clk cycles)                        LANES = 2    LANES = 1
+=============================================  ===========  ===========
+frame crossing, energy decision, snapshot      290          290
+forward transforms, with pipeline fill         2,650        4,700
+28 pairs, with pipeline fill                   7,870        15,040
+grid coarse and fine passes                    2,000        2,000
+tracker, report, ``report_ready``              60           60
+total                                          about 12,870 about 22,090
+bound                                          15,360       24,576
+=============================================  ===========  ===========
+
+At 4.096 MHz the end of slot 7 adds up to about 750 cycles before the frame
+crosses, which both bounds hold.
+
+Units
+-----
+
+=====================  ===========================================================
+module                 function
+=====================  ===========================================================
+``arnprior``           pads and the core
+``arnprior_core``      units, clock gates, reset synchronizers
+``tdm_receiver``       TDM deserializer and frame sync (``tdm_bclk``)
+``sample_writer``      crossing, frame-buffer writes, energy, hop end
+``frame_buffer``       four 256x48 wrappers and the port multiplexer
+``snapshot``           frame copy into the spectrum store
+``sequencer``          hop decision, phases, clock-gate enables, report writing
+``spectrum_store``     four 256x64 wrappers, ports from snapshot and lanes, fan-out
+``transform_control``  microphone and pair schedule for ``LANES``
+``lane``               window, FFT, cross-spectrum, normalizer, lag capture, write queue
+``fft512``             radix-2² SDF FFT with its two 2P delay lines
+``gcc_store``          four 256x32 banks, lane writes, grid reads
+``delay_table``        four 256x64 wrappers, ring write holding register
+``grid_engine``        coarse and fine passes, candidate ranking, best point
+``grid_half``          pair lags, interpolation and accumulation for two banks
+``tracker``            one track, instantiated ``TALKERS`` times
+``register_file``      registers, report register, read latch, unread flag
+``ring_node``          ring framing and the crossing to the register file
+=====================  ===========================================================
+
+Verification
+------------
+
+The self-checking testbench drives the pins only and compares every report
+with the reference model's. Its runs:
+
+==================  ============================================================
+run                 purpose
+==================  ============================================================
+``sustained``       delay table loaded over the ring, TDM and ring at the core
+                    rate, at least four consecutive processed hops bit-exact,
+                    largest report latency
+``workload``        every clock at its functional period, the table loaded
+                    during the first hop, one processed hop, FIGURE lines for
+                    the power window
+``reset``           ``rst_n`` in mid-traffic, an access in the first cycle after
+                    release
+``soft_reset``      soft reset between hops and in the middle of a frame
+``limits``          energy at the threshold and one below, lags of +-127,
+                    +-128, +-129 and +-255 eighths
+``errors``          frame-sync loss, overrun with ``tdm_bclk`` faster than
+                    ``core_clk``
+``report_race``     report reads at every offset around a new report
+==================  ============================================================
