@@ -231,6 +231,13 @@ elevation and range indices, a miss count and a jump count. A hop is a
   15) and the jump count is zero. When the miss count exceeds ``hold_hops``
   the track is dropped, with flag ``lost``. Otherwise flag ``held``.
 
+The track point is ``{range, elevation, az_f >> 4}``. The jump count is
+compared after its increment, so ``jump_hops`` = 0 jumps at the first far
+detection. A far detection leaves the miss count as it is. A dropped track
+keeps its point and ``az_f``, which later reports show with ``valid`` clear.
+``detect`` is set only for a processed hop, and ``SCORE_MIN`` and the score
+are compared as signed 24-bit values.
+
 Where requests meet
 -------------------
 
