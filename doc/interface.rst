@@ -70,6 +70,9 @@ to process it:
   ``skipped`` flag.
 * A hop below the threshold is *gated*. The tracker is updated without a
   candidate and the report is written at once.
+* A gated hop that ends while an earlier hop is in flight is ignored: it
+  writes no report and leaves the tracker as it is, so that reports keep
+  their hop order.
 
 A processed hop works on the 512 most recent samples of every microphone. Frame
 positions that lie before the release of reset or soft reset are taken as
@@ -105,8 +108,10 @@ Between frames ``ring_in`` is low. A new frame may start in the bit after bit
   ``ring_out`` with the register's contents.
 
 After a reset of the ring domain the node forwards bits but accepts no frame
-until it has seen ``ring_in`` low for 64 consecutive bits. The host must leave
-at least 64 idle bits after ``rst_n`` rises before its first frame. A node that
+until it has seen ``ring_in`` low for 64 consecutive bits, counted from the
+release of its reset synchronizer two ``ring_clk`` edges after ``rst_n``
+rises. The host must leave at least 68 idle bits after ``rst_n`` rises before
+its first frame. A node that
 is released in the middle of traffic therefore never takes a data bit for a
 start bit. While the ring domain is in reset, ``ring_out`` and
 ``report_ready`` are low.

@@ -115,7 +115,7 @@ Sample writer to sequencer and snapshot
 ==================  ====  ==========================================================
 signal              bits  meaning
 ==================  ====  ==========================================================
-``hop_end``         1     one cycle after the hop's last frame is written
+``hop_end``         1     once the hop's energies are complete, about ten cycles after its last frame is written
 ``hop_number``      16    number of the hop that ended
 ``energy_max``      32    largest energy of that hop
 ``stored``          10    frames stored since reset, saturating at 512
