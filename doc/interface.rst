@@ -119,7 +119,11 @@ start bit. While the ring domain is in reset, ``ring_out`` and
 A ring access that arrives while the core domain is in reset (``rst_n``
 asserted, or not yet released through its synchronizer) is dropped: a write
 has no effect, a read returns zero, and the ring node's ``RING_DROPS`` count
-increments.
+increments. The core takes no access until 64 ``core_clk`` cycles after its
+synchronizer releases, and the node learns of the core's state two or three
+``ring_clk`` cycles late, so accesses in that time are dropped in the same way.
+The node answers reads of ``RING_DROPS`` and of addresses from 0x18 up by
+itself, so these are never dropped.
 
 Registers
 ---------
@@ -254,9 +258,9 @@ frame-buffer port            The snapshot has the port for its 256 cycles. A fra
                              the snapshot ends. The next frame is at least 256 cycles away.
 spectrum store, in place     A microphone's raw words are all read before its first bin is
                              written. Lanes read from one macro while they write the other.
-GCC write queue              Each lane queues its lag writes, two entries a bank. The queue
-                             is never full when a lag arrives; a lost write is an assertion
-                             failure in the testbench.
+GCC write queue              Each lane queues its lag writes in four entries. The bit-reversed
+                             lag order leaves at most three waiting, so the queue is never
+                             full when a lag arrives; an overflow is an assertion failure.
 delay table                  A grid read wins. A ring write waits in a holding register and is
                              written whole, all 64 bits, in the next cycle without a grid
                              read on that macro. A second ring write cannot arrive within
@@ -268,4 +272,10 @@ in flight                    hop number and sample count restart.
 hop end during a frame       The hop is skipped and counted, as under Hops.
 lags beyond 16 samples       A pair lag is saturated to -128 to +128 eighths before the GCC
                              word is chosen; +128 reads the high half of word 31.
+ring access and core reset   An access already on its way when the core reset asserts is
+                             either performed or dropped. A read returns its data only if
+                             the data reached the node while the core was ready; otherwise
+                             it returns zero and is counted. A write is counted as dropped
+                             when the node sees the core not ready within 9 ``ring_clk``
+                             cycles after bit 63, whether or not the core performed it.
 ===========================  ================================================================
