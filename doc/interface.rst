@@ -27,8 +27,8 @@ pin                direction  clock        function
 ``report_ready``   out        ring_clk     a report is waiting to be read
 ``scan_en``        in         static       scan shift enable, low in operation
 ``test_mode``      in         static       bypasses reset synchronizers, low in operation
-``scan_in[7:0]``   in         shift clocks scan chain inputs
-``scan_out[7:0]``  out        shift clocks scan chain outputs
+``scan_in[7:0]``   in         shift        scan chain inputs
+``scan_out[7:0]``  out        shift        scan chain outputs
 =================  =========  ===========  ==========================================
 
 Chains 0 to 5 are clocked by ``core_clk``, chain 6 by ``tdm_bclk`` and chain

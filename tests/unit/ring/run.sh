@@ -1,0 +1,34 @@
+#!/bin/sh
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+# a changed copy of the rtl can stand in for rtl/
+rtl=${RTL_DIR:-$root/rtl}
+build=${BUILD_DIR:-$root/build/ring}
+mkdir -p "$build"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+  -j 4 -Mdir "$build/obj_dir" --top-module ring_tb \
+  "$root/tests/unit/ring/ring_tb.sv" \
+  "$rtl/sync_bit.sv" "$rtl/reset_sync.sv" "$rtl/ring_node.sv" "$rtl/register_file.sv" \
+  > "$build/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$build/build.log"
+  echo "ring unit test: build failed"
+  exit 1
+fi
+
+status=0
+for permille in 1000 370 66; do
+  log="$build/run_$permille.log"
+  "$build/obj_dir/Vring_tb" +ring_permille=$permille > "$log" 2>&1
+  result=$?
+  if [ $result -eq 0 ] && grep -q "RING TEST PASS" "$log"; then
+    echo "ring clock at $permille/1000 of core: pass"
+  else
+    grep "ERROR" "$log" | head -10
+    echo "ring clock at $permille/1000 of core: FAIL (see $log)"
+    status=1
+  fi
+done
+exit $status
