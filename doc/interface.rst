@@ -198,18 +198,18 @@ word  bits       contents
 Fields of a gated hop that belong to the grid search (best point, best score)
 are zero.
 
-====  ===========  ==========================================================
-flag  name         set when
-====  ===========  ==========================================================
-0     ``valid``    the track is valid after this hop
-1     ``processed``  the hop was processed
-2     ``detect``   the best score reached ``SCORE_MIN``
-3     ``jump``     the track jumped to the new point
-4     ``held``     the track was kept without taking the new point
-5     ``new``      the track started at this hop
-6     ``skipped``  a hop was skipped since the previous report
-7     ``lost``     the track was dropped at this hop
-====  ===========  ==========================================================
+====  ===============  ===========================================================
+flag  name             set when
+====  ===============  ===========================================================
+0     ``valid``        the track is valid after this hop
+1     ``processed``    the hop was processed
+2     ``detect``       the best score reached ``SCORE_MIN``
+3     ``jump``         the track jumped to the new point
+4     ``held``         the track was kept without taking the new point
+5     ``new``          the track started at this hop
+6     ``skipped``      a hop was skipped since the previous report
+7     ``lost``         the track was dropped at this hop
+====  ===============  ===========================================================
 
 Point numbering
 ---------------
