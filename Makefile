@@ -1,0 +1,84 @@
+include tools/tools.mk
+
+BUILD ?= build/flow
+TOP := arnprior
+DESIGN := designs/arnprior.json
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+SYNTH_UNITS ?= arnprior_core tdm_receiver sample_writer frame_buffer snapshot sequencer transform lane grid grid_half tracker register_file ring_node
+
+# die side in um: 61% of the first synthesis's scan-inserted cell area, with the macros, the pad ring and the core ring
+DIE_SIZE ?= 2920
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOW_SETTINGS := flow/settings.tcl flow/macros.tcl
+
+export BUILD DIE_SIZE THREADS PLATFORM KIT TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS SLOW_LIBS
+export NETLIST := $(BUILD)/synth/$(TOP).v
+
+.PHONY: all synth floorplan place flow picture check-floorplan early ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+# A stage is rebuilt when the content of its inputs changes: each stamp holds a hash of
+# its files and settings and is rewritten only when that hash moves.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_UNITS) $(SYNTH_EFFORT) $(THREADS))
+
+$(BUILD)/stamps/%: FORCE
+	$(call stamp,flow/$*.tcl $(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk,$(THREADS) $(DIE_SIZE))
+
+$(NETLIST): $(BUILD)/stamps/synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN) is missing or empty"; exit 1; }
+	$(call run_synthesis,$(TOP),$(RTL_FILES),$(FUNC_SDC),$(BUILD)/synth,$(SYNTH_UNITS))
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+
+$(BUILD)/1_floorplan.odb: $(NETLIST) $(BUILD)/stamps/floorplan
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
+
+$(BUILD)/2_scan_swap.odb: $(BUILD)/1_floorplan.odb $(BUILD)/stamps/scan_swap
+	$(call run_layout,flow/scan_swap.tcl,$(BUILD)/2_scan_swap.log)
+
+$(BUILD)/3_power_grid.odb: $(BUILD)/2_scan_swap.odb $(BUILD)/stamps/power_grid
+	$(call run_layout,flow/power_grid.tcl,$(BUILD)/3_power_grid.log)
+
+$(BUILD)/4_global_place.odb: $(BUILD)/3_power_grid.odb $(BUILD)/stamps/global_place
+	$(call run_layout,flow/global_place.tcl,$(BUILD)/4_global_place.log)
+
+$(BUILD)/5_scan_stitch.odb: $(BUILD)/4_global_place.odb $(BUILD)/stamps/scan_stitch
+	$(call run_layout,flow/scan_stitch.tcl,$(BUILD)/5_scan_stitch.log)
+
+$(BUILD)/6_detail_place.odb: $(BUILD)/5_scan_stitch.odb $(BUILD)/stamps/detail_place
+	$(call run_layout,flow/detail_place.tcl,$(BUILD)/6_detail_place.log)
+
+$(BUILD)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
+	$(call run_viewer,flow/picture.tcl,$(BUILD)/picture.log)
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/6_detail_place.odb
+picture: $(BUILD)/placed.png
+flow: place picture
+
+PLACED_DEF ?= $(BUILD)/placed.def
+
+check-floorplan: $(BUILD)/6_detail_place.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --macros flow/macros.tcl \
+	  --lef $(TECH_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) --cell-lef $(CELL_LEF) --report $(BUILD)/reports/floorplan_check.txt
+
+early: $(BUILD)/6_detail_place.odb
+	signoff run signoff/arnprior.toml --early $(BUILD)/placed.def
+
+ci: check-floorplan early
+
+clean-flow:
+	rm -rf $(BUILD)

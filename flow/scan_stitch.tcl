@@ -1,0 +1,168 @@
+source flow/settings.tcl
+
+read_views
+read_db $build/4_global_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# pad cell on a port's net, and its pin on the core side
+proc pad_pin {block port pin} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [[$iterm getInst] findITerm $pin]
+    }
+  }
+  error "port $port has no pad"
+}
+
+# clock domain of a flip-flop: its clock pin is traced back through buffers, inverters and clock gates to a clock pad
+set clock_pads {}
+foreach port {core_clk tdm_bclk ring_clk} {
+  dict set clock_pads [[pad_pin $block $port p2c] getNet] $port
+}
+set net_domain {}
+proc domain_of_net {net} {
+  global clock_pads net_domain
+  set start $net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[dict exists $net_domain $net]} {
+      set domain [dict get $net_domain $net]
+      break
+    }
+    if {[dict exists $clock_pads $net]} {
+      set domain [dict get $clock_pads $net]
+      break
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set from [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+    set input [$inst findITerm $from]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "clock net [$net getName] is driven by [$inst getName], which is no buffer, inverter or clock gate"
+    }
+    set net [$input getNet]
+  }
+  dict set net_domain $start $domain
+  return $domain
+}
+
+# flip-flops by domain, with their places; a synchronizer's first stage and the flip-flop that it feeds go as one
+set flops {}
+set follows {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set domain [domain_of_net [[$inst findITerm CLK] getNet]]
+  dict lappend flops $domain [list [$inst getName] $x $y]
+  if {[regexp {(^|[./])stage(_reg)?([$\[]|$)} [$inst getName]]} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      error "synchronizer stage [$inst getName] does not feed exactly one flip-flop"
+    }
+    dict set follows [$inst getName] [[[lindex $loads 0] getInst] getName]
+  }
+}
+
+# serpentine order: stripes of scan_stripe um from south to north, east-bound and west-bound in turn
+proc serpentine {entries stripe dbu} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry name x y
+    set band [expr {int($y / ($stripe * $dbu))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $name]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc keep_pairs {order follows} {
+  set after {}
+  foreach {first second} [dict get $follows] {
+    dict set after $second $first
+  }
+  set result {}
+  foreach name $order {
+    if {[dict exists $after $name]} continue
+    lappend result $name
+    if {[dict exists $follows $name]} {
+      lappend result [dict get $follows $name]
+    }
+  }
+  return $result
+}
+
+set chains_of {}
+foreach {chain domain} $scan_chains {
+  dict lappend chains_of $domain $chain
+}
+set chain_flops {}
+dict for {domain chains} $chains_of {
+  if {![dict exists $flops $domain]} {
+    error "no flip-flops on $domain"
+  }
+  set order [keep_pairs [serpentine [dict get $flops $domain] $scan_stripe $dbu] $follows]
+  set count [llength $chains]
+  set total [llength $order]
+  set start 0
+  for {set i 0} {$i < $count} {incr i} {
+    set end [expr {($total * ($i + 1)) / $count}]
+    # a cut between a synchronizer stage and its follower moves one flip-flop on
+    if {$end < $total && [dict exists $follows [lindex $order [expr {$end - 1}]]]} {
+      incr end
+    }
+    dict set chain_flops [lindex $chains $i] [lrange $order $start [expr {$end - 1}]]
+    set start $end
+  }
+}
+
+# stitch: scan_in pad, each flip-flop's scan data from the previous one's Q, the last Q to the scan_out pad
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+  set previous [[pad_pin $block "scan_in\[$chain\]" p2c] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_core_$chain"]
+    [pad_pin $block "scan_in\[$chain\]" p2c] connect $previous
+  }
+  foreach name [dict get $chain_flops $chain] {
+    set inst [$block findInst $name]
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "scan_q_[$inst getId]"]
+    }
+    set previous [$q getNet]
+  }
+  set out [pad_pin $block "scan_out\[$chain\]" c2p]
+  set tied [$out getNet]
+  $out disconnect
+  $out connect $previous
+  if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+  }
+  set flops_in_chain [dict get $chain_flops $chain]
+  puts [format "scan chain %d: %d flip-flops, %s to %s" $chain [llength $flops_in_chain] \
+    [lindex $flops_in_chain 0] [lindex $flops_in_chain end]]
+}
+
+write_db $build/5_scan_stitch.odb

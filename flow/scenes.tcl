@@ -1,0 +1,40 @@
+set fast_libs $::env(FAST_LIBS)
+set shift_sdc constraints/shift.sdc
+
+# Both modes at the slow and the fast corner. Every library is read once and
+# each scene picks its own, so setup and hold repair see all four at once.
+proc read_scene_views {} {
+  global tech_lef lefs slow_libs fast_libs
+  read_lef $tech_lef
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+  }
+}
+
+proc read_scene_constraints {} {
+  global func_sdc shift_sdc slow_libs fast_libs
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  if {[llength [get_scenes]] < 4} {
+    define_scene func_slow -mode func -liberty $slow_libs
+    define_scene func_fast -mode func -liberty $fast_libs
+    define_scene shift_slow -mode shift -liberty $slow_libs
+    define_scene shift_fast -mode shift -liberty $fast_libs
+  }
+  set_mode func
+}
+
+# slack summary of every scene, one line each
+proc report_scene_slacks {file} {
+  set out [open $file w]
+  foreach handle [get_scenes] {
+    set setup [sta::format_time [sta::worst_slack_scene $handle max] 3]
+    set hold [sta::format_time [sta::worst_slack_scene $handle min] 3]
+    set tns [sta::format_time [sta::total_negative_slack_scene_cmd $handle max] 3]
+    puts $out [format "%-11s setup %8s  tns %9s  hold %8s" [get_name $handle] $setup $tns $hold]
+  }
+  close $out
+}

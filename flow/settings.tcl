@@ -1,0 +1,95 @@
+set build $::env(BUILD)
+set platform $::env(PLATFORM)
+set kit $::env(KIT)
+set_thread_count $::env(THREADS)
+
+# views
+set tech_lef $::env(TECH_LEF)
+set lefs [list $::env(CELL_LEF) $::env(IO_LEF) $::env(BONDPAD_LEF) {*}$::env(SRAM_LEFS)]
+set slow_libs $::env(SLOW_LIBS)
+set func_sdc constraints/func.sdc
+
+# floorplan
+# die, pad ring and core in um; the core is what the pad ring and the core ring leave, on the site and row grid
+set die_size $::env(DIE_SIZE)
+set sealring_offset 70.0
+set bondpad_size 70.0
+set io_length 180.0
+set core_ring_space 40.0
+set site CoreSite
+set site_width 0.48
+set row_pitch 3.78
+
+# pads by side, in order along the side; supplies go by kind and side
+set pad_sides {
+  north {iovdd vdd scan_en test_mode scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2]
+         scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6]
+         scan_in[7] scan_out[7] vss iovss}
+  east  {iovdd vdd ring_in ring_out report_ready vss iovss}
+  south {iovdd vdd tdm_bclk core_clk ring_clk rst_n vss iovss}
+  west  {iovdd vdd tdm_data tdm_fsync vss iovss}
+}
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# utilization of the placed cells over the core less the macros, the ceiling that the final drop may reach
+set utilization_limit 0.66
+
+# macros
+# halos are the room kept free of cells around each macro, in um
+set macro_halo_x 10.08
+set macro_halo_y 18.9
+set macro_gap_x 4.8
+set back_to_back_gap 7.56
+# share of the free height that each band gets, from the area of its units
+set band_weights {band_a 0.3 lane_0 1.0 lane_1 1.0 band_b 0.3}
+
+# power grid
+set core_ring_width 10.0
+set core_ring_spacing 4.0
+set core_ring_offset 6.0
+set rail_width 0.44
+set top1_width 4.0
+set top1_pitch 75.6
+set top1_offset 13.6
+set top2_width 4.0
+set top2_pitch 75.6
+set top2_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_spacing 2.0
+set sram_strap_pitch 14.0
+set sram_strap_offset 3.0
+
+# scan
+set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 tdm_bclk 7 ring_clk}
+set scan_swap {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_stripe 40.0
+
+# placement
+set place_density 0.70
+set place_seed 1
+set dont_use_layout {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn*}
+
+# routing layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+proc read_views {} {
+  global tech_lef lefs slow_libs
+  read_lef $tech_lef
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+}
