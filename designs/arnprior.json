@@ -72,7 +72,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained"
+      "+test=sustained",
+      "+test=workload",
+      "+test=reset",
+      "+test=soft_reset",
+      "+test=limits",
+      "+test=errors",
+      "+test=report_race",
+      "+test=tracking"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,6 +47,9 @@ module gcc_write_queue #(
       tail <= tail + POINTER'(push_first) + POINTER'(push_second);
       stored <= stored_next;
       out_valid <= pop;
+
+      // a lost lag write would corrupt the grid search without any other sign
+      assert (stored_next <= (POINTER+1)'(DEPTH));
     end
   end
 
@@ -55,10 +58,5 @@ module gcc_write_queue #(
   end
 
   assign empty = !pop && !out_valid;
-
-  // a lost lag write would corrupt the grid search without any other sign
-  always_ff @(posedge clk) begin
-    assert (stored_next <= (POINTER+1)'(DEPTH));
-  end
 
 endmodule
