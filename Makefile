@@ -78,7 +78,30 @@ check-floorplan: $(BUILD)/6_detail_place.odb
 early: $(BUILD)/6_detail_place.odb
 	signoff run signoff/arnprior.toml --early $(BUILD)/placed.def
 
-ci: check-floorplan early
+SIGNOFF_OUT ?= build/signoff
+UNIT_TESTS := fft512 transform grid tracker front ring
+
+.PHONY: test test-model test-units test-bench bench-signoff
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+test-units:
+	@for unit in $(UNIT_TESTS); do \
+	  echo "unit test $$unit"; \
+	  bash tests/unit/$$unit/run.sh > build/unit_$$unit.log 2>&1 || { tail -30 build/unit_$$unit.log; echo "unit test $$unit failed"; exit 1; }; \
+	done
+
+test-bench:
+	bash tests/bench/run.sh
+
+# the bench on the RTL as sign-off runs it; pending rows keep a known miss open
+bench-signoff:
+	signoff run signoff/arnprior.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+
+test: test-model test-units test-bench
+
+ci: test-model test-units bench-signoff flow check-floorplan early
 
 clean-flow:
 	rm -rf $(BUILD)
