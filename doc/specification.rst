@@ -239,6 +239,25 @@ module                 function
 ``ring_node``          ring framing and the crossing to the register file
 =====================  ===========================================================
 
+Final revision
+--------------
+
+The final revision keeps the two best coarse candidates at least
+``SEPARATION`` points apart, refines both in the fine pass and runs a second
+track, with about 8% more logic and no new memory or pins. Outline, pads,
+macro placement, power grid and the report bound stay as they are. The base is
+built for it: the tracker is one module instantiated ``TALKERS`` times, and the
+register map reserves ``SEPARATION`` and the second report.
+
+Two trackers fed by score rank would exchange talkers whenever the loudness
+order changes. The two refined points are therefore assigned to the tracks
+before the trackers see them: the assignment, direct or exchanged, with the
+smaller sum of azimuth distances to the valid tracks wins, and a tie keeps the
+direct one. A track that is not valid counts as distance zero. With one valid
+candidate, it goes to the nearer valid track, or to track 0 if neither is
+valid. The final revision's bench adds a case with two talkers whose loudness
+order alternates from hop to hop, in which neither track may jump.
+
 Verification
 ------------
 

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the
+plan now carries (or why there is none) and the test or run that covers it.
+Rows R1 to R13 come from the first review of the plan, rows S1 to S4 from a
+second one. Whether a test has passed is recorded in the testbench and run
+records, not here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The 20 macros take 1.612 mm2, not 1.34. A 7 mm2 die leaves a core of
+       about 1,926 um, which holds 1.28 mm2 of cells at 61%. Two lanes need
+       about 9,600 scan flip-flops and the kit has no full adder, so the
+       bottom-up estimate of 1.45 mm2 needs a 7.4 mm2 die.
+     - blocks a target
+     - Cells and area per unit are counted at the first synthesis. At RTL
+       freeze the die is sized from 61% of the measured area; that outline
+       and 7 mm2 are both goals, and a miss stays listed with its cause.
+     - first-synthesis table in runs/; die derivation in the floorplan
+       chapter at RTL freeze
+   * - R2
+     - The spectrum-store double row (1,569 um) leaves no room in a
+       1,920 um core for the frame-buffer or GCC macros beside it.
+     - costs a redesign
+     - Eight macro rows drawn to scale, lanes on either side of the
+       spectrum-store spine, grid halves in the south and north bands.
+     - floorplan script's row table; placement and global route without
+       overflow in the macro channels
+   * - R3
+     - An SRAM read takes 5.15 to 5.39 ns of 6.51 ns at the slow corner. A
+       read register clocked 0.55 ns before its macro fails setup.
+     - costs a tree rerun
+     - Read registers sit in the wrappers at the macro pins, on the same
+       clock leaf, at most 0.25 ns apart.
+     - post-tree timing of every macro-to-register path; own skew script
+   * - R4
+     - In the sustained run the next frame arrives about 260 cycles after
+       the hop ends, while the snapshot still reads every frame-buffer
+       macro. One port cannot serve both, and a lost sample spoils three
+       hops.
+     - costs a rerun
+     - The sample writer holds the crossed frame while the snapshot owns the
+       frame buffer (290-cycle budget row).
+     - bench run ``sustained``, bit-exact over consecutive processed hops;
+       front-end unit test with frames every 256 cycles
+   * - R5
+     - Gating the frame-buffer and delay-table clocks between hops stops the
+       delay-table load over the ring and about 110 of every 160 frame
+       writes.
+     - blocks the sustained run
+     - Those macros and their write paths stay on the free-running clock.
+     - bench runs ``sustained`` and ``workload`` (table loaded while hops
+       pass); idle-ratio measurement
+   * - R6
+     - A delay of 160 against 0 gives a pair lag of 20 samples, word 36,
+       which is another pair's word or an unwritten one.
+     - blocks gate simulation
+     - Pair lags saturate to -128 to +128 eighths; +128 reads the high half
+       of word 31.
+     - bench run ``limits`` with lags of +-127, +-128, +-129 and +-255
+       eighths; grid unit test
+   * - R7
+     - The bit-reversed inverse output brings up to four half-word writes to
+       one GCC bank in two cycles.
+     - costs a rerun
+     - A write queue in each lane, with an assertion that no write is lost.
+     - transform unit test; assertion in every bench run
+   * - R8
+     - The workload is busy for 0.8% of its cycles, so power and IR drop
+       averaged over it read about a sixth of full load.
+     - target unproven
+     - The workload prints ``busy_start_ns`` and ``busy_end_ns``; sign-off's
+       power window is set on them.
+     - sign-off power and IR checks on that window
+   * - R9
+     - At 25 MHz in shift mode a 110 ns TDM input delay or a 40 ns ring
+       output delay cannot be met.
+     - blocks sign-off in shift
+     - Locked port budgets bind in ``func``. The shift constraints give the
+       functional ports budgets that fit 40 ns, with their reason.
+     - sign-off timing in ``shift``
+   * - R10
+     - ``report_ready`` set in ``core_clk`` and cleared in ``ring_clk``: a
+       read just after a new report clears the flag, the delayed set raises
+       it again, and the host reads one report twice and misses another.
+     - costs a redesign
+     - An unread flag in ``core_clk`` beside the report; a new report wins a
+       same-cycle meeting; ``report_ready`` is its synchronized copy.
+     - bench run ``report_race``; ring unit test
+   * - R11
+     - With the lane and grid gates shut between hops, a soft reset never
+       reaches the tracker or the stage counters.
+     - costs a redesign
+     - Every core clock gate is open while soft reset is active.
+     - bench run ``soft_reset`` between hops and mid-frame
+   * - R12
+     - Clearing the frame buffer after reset loses a sample at the core TDM
+       rate.
+     - costs a rerun
+     - No clear; a saturating count of stored frames makes the snapshot
+       write zeros; the core side of the TDM crossing resets on ``rst_n``
+       only.
+     - bench runs ``reset`` and ``soft_reset`` in mid-traffic
+   * - R13
+     - The delay-table load at 10 MHz is 1.0 M core cycles and the real-rate
+       workload 1.55 M; gate simulation and mutants repeat every run.
+     - costs sign-off time-outs
+     - Ring and TDM at the core rate in every run but the workload, which
+       loads the table during its first hop.
+     - recorded bench run times in the testbench notes
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A ring write to the delay table meets a grid read of the same
+       single-port macro; the outcome was not specified.
+     - wrong result
+     - The grid read wins. The ring write waits in a holding register and
+       is written whole in the next cycle without a grid read on that
+       macro. The outcome is in the interface chapter.
+     - grid unit test with table writes during a grid pass
+   * - S2
+     - A ring node released from reset while a frame passes takes a data bit
+       for a start bit and may decode a write.
+     - wrong result
+     - After reset the node accepts a start bit only after 64 idle bits;
+       the host leaves that gap after reset.
+     - ring unit test (ring reset mid-frame); bench run ``reset``
+   * - S3
+     - In the final drop two trackers fed by score rank exchange talkers
+       whenever the loudness order changes, so both see a jump.
+     - wrong result (final drop)
+     - Before the trackers, the two refined points are assigned to the
+       tracks by the smaller total distance, direct or exchanged; a tie
+       keeps the direct assignment, and a single valid candidate goes to
+       the nearer valid track. Not built yet: it is part of the final drop.
+     - final-drop bench case with alternating loudness (planned)
+   * - S4
+     - The register estimate leaves out the pipelines, and ``LANES`` is
+       chosen by cell count, which can keep two lanes whose 61% die exceeds
+       7 mm2.
+     - blocks a target
+     - At the first synthesis the largest ``LANES`` whose 61% die fits 7 mm2
+       is chosen first, and the latency bound for that lane count applies.
+     - first-synthesis area table in runs/
