@@ -7,6 +7,13 @@ set_wire_values
 set_dont_use $dont_use_layout
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The reset bypasses stay single muxes, so that case analysis on test_mode keeps rst_n away from the reset pins.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *.u_bypass [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # design rules and setup repair on placement wires, then legal places
 estimate_parasitics -placement
 repair_design

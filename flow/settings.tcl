@@ -74,6 +74,56 @@ set place_density 0.70
 set place_seed 1
 set dont_use_layout {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_ebufn* sg13g2_einvn*}
 
+# placement regions
+# Each region is the band between the two macro rows whose pins face it, and parts {row from to} of the east
+# column beside rows, in um east of the row's end ("to" empty runs to the core edge). A cell goes to the first
+# region with a path that starts its name. The spine beside the spectrum store holds its read registers as they
+# fan out to both lanes. The east column beside rows 4 and 5 beyond 400 um is left to cells of no region
+# (sequencer, snapshot, tracker, core glue).
+set place_regions {
+  lane_0 {
+    band lane_0
+    east {{3 0 {}} {4 250 400}}
+    cells {{u_core/u_transform/g_lane\[0\].u_lane/} {u_core/u_transform/u_store.g_macro\[0\].} {u_core/u_transform/u_store.g_macro\[1\].}}
+  }
+  lane_1 {
+    band lane_1
+    east {{5 250 400} {6 0 {}}}
+    cells {{u_core/u_transform/g_lane\[1\].u_lane/} {u_core/u_transform/u_store.g_macro\[2\].} {u_core/u_transform/u_store.g_macro\[3\].}}
+  }
+  spine {
+    band {}
+    east {{4 0 250} {5 0 250}}
+    cells {{u_core/u_transform/}}
+  }
+  south {
+    band band_a
+    east {}
+    cells {{u_core/u_sample_writer/} {u_core/u_tdm_receiver/} {u_core/u_grid/g_half\[0\].}
+           {u_core/u_frame_buffer/g_macro\[0\].} {u_core/u_frame_buffer/g_macro\[1\].}
+           {u_core/u_grid/u_delay_table.g_macro\[0\].} {u_core/u_grid/u_delay_table.g_macro\[1\].}
+           {u_core/u_grid/u_gcc_store.g_bank\[0\].} {u_core/u_grid/u_gcc_store.g_bank\[1\].}}
+  }
+  north {
+    band band_b
+    east {}
+    cells {{u_core/u_grid/g_half\[1\].}
+           {u_core/u_frame_buffer/g_macro\[2\].} {u_core/u_frame_buffer/g_macro\[3\].}
+           {u_core/u_grid/u_delay_table.g_macro\[2\].} {u_core/u_grid/u_delay_table.g_macro\[3\].}
+           {u_core/u_grid/u_gcc_store.g_bank\[2\].} {u_core/u_grid/u_gcc_store.g_bank\[3\].}}
+  }
+  ring {
+    band {}
+    east {{7 0 {}} {8 0 {}}}
+    cells {{u_core/u_register_file/} {u_core/u_ring_node/}}
+  }
+  grid {
+    band {}
+    east {{1 0 {}} {2 0 {}}}
+    cells {{u_core/u_grid/}}
+  }
+}
+
 # routing layers
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5

@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan controls the reset directly
-  assign rst_n_out = test_mode ? rst_n : held;
+  // scan controls the reset directly; a kit mux, because the gates that synthesis chose for it left a
+  // path from rst_n to every reset pin that case analysis on test_mode did not cut
+  sg13g2_mux2_1 u_bypass (
+    .A0 (held),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

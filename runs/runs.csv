@@ -5,3 +5,8 @@ place-2920-a,detailed placement,-0.79,-25.78,-0.63 (ideal clocks),38 (Metal4),no
 place-2920-b,detailed placement,-0.05,-0.06,-0.63 (ideal clocks),0,not run,2.048 cells,repair_timing after repair_design
 place-2920-c,detailed placement,-1.42,-17.13,-0.65 (ideal clocks),22 (Metal4),not run,2.072 cells,"later RTL, 104,551 cells; lane 1 normalizer on long wires"
 early-2920-c,sign-off early,,,,,,,"PARTIAL: lock, exceptions, constrained, sdc pass"
+place-2920-d,detailed placement,-0.67,-58.01,-0.64 (ideal clocks),"12,777 (Metal2 to Metal5)",not run,,"netlist of place-2920-c, lanes held to their bands; spectrum read data detoured round the rows"
+place-2920-e,detailed placement,-1.00,-174.45,-0.69 (ideal clocks),"4,693",not run,,"reset bypass muxes; lanes and spectrum spine held; sample writer split between bands A and B"
+place-2920-f,detailed placement,-0.15,-0.65,-0.65 (ideal clocks),87 (Metal2 to Metal5),not run,2.078 cells,"bands A and B held as well, register file in band B"
+place-2920-g,detailed placement,-1.06,-1.06,-0.65 (ideal clocks),13,not run,2.076 cells,"register file and ring node in the north-east column; delay-table read mux spread"
+place-2920-h,detailed placement,-0.00,-0.00,-0.64 (ideal clocks),0,not run,2.074 cells,"grid engine in the south-east column; seed 2 gave 0.00 and 0 overflow"

@@ -5,12 +5,14 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 # a changed copy of the rtl can stand in for rtl/
 rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/ring}
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -DFUNCTIONAL -Wno-SPECIFYIGN \
   -j 4 -Mdir "$build/obj_dir" --top-module ring_tb \
   "$root/tests/unit/ring/ring_tb.sv" \
   "$rtl/sync_bit.sv" "$rtl/reset_sync.sv" "$rtl/ring_node.sv" "$rtl/register_file.sv" \
+  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -20 "$build/build.log"
