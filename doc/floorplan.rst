@@ -112,8 +112,32 @@ Clock root
 ----------
 
 The five clock gates are fixed in band A, one row above the row-1 halo, in a
-row starting at the ``core_clk`` pad's x, 19.2 um apart. Every other cell is
-placed by the timing-driven global placer.
+row starting at the ``core_clk`` pad's x, 19.2 um apart.
+
+Placement regions
+-----------------
+
+At an even density the lanes do not fit their bands and spill across the macro
+rows, and every wire between the two sides then runs round a row end, which
+the placer does not see (runs place-2920-c and place-2920-d). Global placement
+therefore holds each large unit in a region: its band and a share of the east
+column beside it (``place_regions`` in ``flow/settings.tcl``). The regions are
+removed after global placement, so that repair and clock-tree buffers, which
+join no region, are placed freely.
+
+=========  ==================================================================
+region     cells
+=========  ==================================================================
+lane 0     lane 0, the spectrum-store read registers of macros 0 and 1
+lane 1     lane 1, the spectrum-store read registers of macros 2 and 3
+spine      the rest of the transform, in the east column beside rows 4 and 5
+south      sample writer, TDM receiver, grid half 0 and the read registers
+           of the band-A macros
+north      grid half 1 and the read registers of the band-B macros
+=========  ==================================================================
+
+The register file and ring node sit in the north-east column near the ring
+pads, and the grid engine in the south-east column (run place-2920-h).
 
 Power grid
 ----------

@@ -8,7 +8,7 @@ points in azimuth, elevation and range, and a tracker reports the talker's
 position over a daisy-chained register ring. The chip is one flat level in
 IHP SG13G2 at 153.6 MHz, with 20 SRAM macros and its pad ring.
 
-![placed layout](runs/place-2920-c.png)
+![placed layout](runs/place-2920-h.png)
 
 The plan is in [doc/specification.rst](doc/specification.rst), the pins,
 registers and report in [doc/interface.rst](doc/interface.rst), the floorplan in
@@ -30,7 +30,7 @@ figure names the run or test that gave it; runs are recorded in
 | standard-cell area | 61% utilization on the base | 1.703 mm2, 1.969 mm2 with scan | synth-first, 8d74c7b |
 | die | square, at most 7 mm2 | 2,920 um side, 8.53 mm2 (open) | place-2920-b, 8d74c7b |
 | SRAM area | about 1.34 mm2 | 1.612 mm2 (kit macros as placed) | floorplan |
-| setup at 153.6 MHz, slow corner | no negative slack | -1.42 ns after placement (open) | place-2920-c, 8d74c7b |
+| setup at 153.6 MHz, slow corner | no negative slack | -0.00 ns after placement, ideal clocks | place-2920-h, f0c3751 |
 | hold, slow and fast | no negative slack | not yet measured after the clock tree | |
 | clock insertion, skew | at most 3.5 ns, 0.6 ns | not yet measured | |
 | idle power | at most 15% of full load | not yet measured | |
@@ -45,8 +45,7 @@ testbench (eight runs, all passing on the RTL), constraints for the
 functional and shift modes, and the flow through scan stitching and
 placement, which passes sign-off's early checks.
 
-Open: the die exceeds 7 mm2 at 61% utilization, placed setup timing, the
-clock tree, routing, GDS and the whole sign-off run. Open items stand in
+Open: the die exceeds 7 mm2 at 61% utilization, the clock tree, routing, GDS and the whole sign-off run. Open items stand in
 [signoff/pending](signoff/pending) and [tb/pending](tb/pending) with their
 figures.
 
