@@ -58,9 +58,9 @@ Rows 1 and 8 lie on the core edges, and rows 2 and 3, 4 and 5, 6 and 7 stand
 back to back. An MX row has its pins on its north edge, an R0 row on its south
 edge.
 
-===  ===========  ==========  ============================================  ========  =========
+===  ===========  ===========  ============================================  ========  =========
 row  orientation  pins toward  macros, west to east                          width     y (2,920)
-===  ===========  ==========  ============================================  ========  =========
+===  ===========  ===========  ============================================  ========  =========
 1    MX           band A       FB0 (256x48), DT0 (256x64), GCC0 (256x32)     1,807.7   362.88
 2    R0           band A       FB1, DT1, GCC1                                1,807.7   616.14
 3    MX           lane 0       DL0a, DL0b (2P 256x32)                        1,410.8   740.88
@@ -69,7 +69,7 @@ row  orientation  pins toward  macros, west to east                          wid
 6    R0           lane 1       DL1a, DL1b                                    1,410.8   2,033.64
 7    MX           band B       FB2, DT2, GCC2                                1,807.7   2,177.28
 8    R0           band B       FB3, DT3, GCC3                                1,807.7   2,438.10
-===  ===========  ==========  ============================================  ========  =========
+===  ===========  ===========  ============================================  ========  =========
 
 The floorplan script finds each macro by its master and by the path of its
 wrapper: the frame buffer (``frame_buffer``), the spectrum store (the
@@ -166,15 +166,15 @@ placement buffering, over the core area less the macro footprints. The first
 synthesis (run synth-first) has 1.703 mm2 of cells, and the scan swap adds
 14.5 um2 to each of 18,306 registers, 0.266 mm2, for 1.969 mm2.
 
-==============================  ===========  ===========
+==============================  ===========  ==================
 figure                          trial        as built
-==============================  ===========  ===========
+==============================  ===========  ==================
 core less macros                2.075 mm2    3.219 mm2
 cells at 61%                    1.266 mm2    1.964 mm2
 scan-inserted cells             1.969 mm2    1.969 mm2
 utilization                     94.9%        61.2%
-placed cells (run place-2920-b)              2.048 mm2 (63.6%)
-==============================  ===========  ===========
+placed cells, place-2920-b      (none)       2.048 mm2 (63.6%)
+==============================  ===========  ==================
 
 The die as built is sized from 61%: 1.969 / 0.61 + 1.612 = 4.84 mm2 of core,
 2,200 um square, 2,920 um of die. The final drop adds about 8% of logic, which
