@@ -33,7 +33,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_layout_estimate -no_port_buffers
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages guide the equivalence proof and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt

@@ -45,3 +45,15 @@ endef
 define run_viewer
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
+
+# four-state simulation with the kit's cell models, specify blocks off: $(1) file list, $(2) top, $(3) log
+define run_four_state
+	$(SIMULATOR) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --threads $(THREADS) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# cycle-based build of an activity harness that writes SAIF: $(1) top, $(2) sources with the C++ harness, $(3) build folder, $(4) log
+define build_activity
+	mkdir -p $(3)
+	$(SIMULATOR) verilate --cc --exe --build --timing --trace-saif --trace-underscore -Wno-fatal --timescale 1ns/1ps \
+	  --top-module $(1) -Mdir $(3) --build-jobs $(THREADS) $(2) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
