@@ -52,8 +52,10 @@ module tdm_receiver (
 
   // slot 7 stays in the shift register until the frame ends
   always_ff @(posedge tdm_bclk) begin
-    if (sample_last && bit_index[7:5] != 3'd7) begin
-      slots[12 * bit_index[7:5] +: 12] <= sample;
+    for (int slot = 0; slot < 7; slot++) begin
+      if (sample_last && bit_index[7:5] == 3'(slot)) begin
+        slots[12*slot +: 12] <= sample;
+      end
     end
   end
 

@@ -246,9 +246,11 @@ module transform_control #(
       read_address = {4{pair_address}};
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        if (raw_read[l]) begin
-          read_enable[raw_macro[2*l +: 2]] = 1'b1;
-          read_address[8*raw_macro[2*l +: 2] +: 8] = raw_address[l];
+        for (int m = 0; m < 4; m++) begin
+          if (raw_read[l] && raw_macro[2*l +: 2] == 2'(m)) begin
+            read_enable[m] = 1'b1;
+            read_address[8*m +: 8] = raw_address[l];
+          end
         end
       end
     end
