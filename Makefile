@@ -1,4 +1,5 @@
 include tools/tools.mk
+include verify.mk
 
 BUILD ?= build/flow
 TOP := arnprior
@@ -97,11 +98,11 @@ test-bench:
 
 # the bench on the RTL as sign-off runs it; pending rows keep a known miss open
 bench-signoff:
-	signoff run signoff/arnprior.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/arnprior.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/bench
 
 test: test-model test-units test-bench
 
-ci: test-model test-units bench-signoff flow check-floorplan early
+ci: test-model test-units bench-signoff flow check-floorplan early xcheck scan-sim
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -620,6 +620,23 @@ module arnprior_tb;
                      expected));
   endtask
 
+  // A read whose start bit is on ring edge 66 after rst_n rises comes one bit before the node has seen
+  // 64 low bits after its release on edge 2. The node must forward it unchanged and not answer it.
+  task automatic early_ring_read();
+    int seq;
+    int edge_index;
+    ring_post(1'b0, REG_ID, 32'd0, 0, seq);
+    edge_index = int'((ring_start_time - release_time) / ring_period) + 1;
+    while (done_seq != seq)
+      @(negedge ring_clk);
+    $display("frame before the idle bits: start bit on ring edge %0d after release, returned 0x%08h", edge_index,
+             last_read_data);
+    if (edge_index != 66)
+      fail($sformatf("the early frame started on ring edge %0d after release, not 66", edge_index));
+    if (last_read_data !== 32'd0)
+      fail($sformatf("a read that starts before the node may accept a frame returned 0x%08h", last_read_data));
+  endtask
+
   task automatic load_delay_table();
     ring_write(REG_DT_ADDR, 32'd0);
     for (int point = 0; point < 1024; point++) begin
@@ -750,7 +767,11 @@ module arnprior_tb;
     allow_core_cycles(4.0e5);
     start_clocks(core_period, core_period, core_period);
     chip_reset();
+    while (ring_edges_since_release() < 65)
+      @(negedge ring_clk);
+    early_ring_read();
     first_ring_read(REG_ID, CHIP_ID, "ID");
+    check_register(REG_RING_DROPS, 32'd0, "RING_DROPS after a frame before the idle bits");
     expect_mode = EXPECT_CASE;
     latency_on = 1'b1;
     reader_on = 1'b1;

@@ -46,7 +46,7 @@ functional and shift modes, and the flow through scan stitching and
 placement, which passes sign-off's early checks.
 
 Open: the die exceeds 7 mm2 at 61% utilization, the clock tree, routing, GDS and the whole sign-off run. Open items stand in
-[signoff/pending](signoff/pending) and [tb/pending](tb/pending) with their
+[signoff/pending](signoff/pending) with their
 figures.
 
 ## Building and testing
