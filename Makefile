@@ -1,5 +1,6 @@
 include tools/tools.mk
 include verify.mk
+include power.mk
 
 BUILD ?= build/flow
 TOP := arnprior
