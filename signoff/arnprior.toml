@@ -2,9 +2,13 @@ include = "signoff/arnprior.limits.toml"
 design = "designs/arnprior.json"
 patience = 4
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/arnprior.v"
-def = "build/flow/placed.def"
+synth = "$layout/synth/arnprior.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
@@ -141,3 +145,12 @@ to_ns = "busy_end_ns"
 
 # Yosys writes the variable-position writes of these two modules as indexed part-selects with a negative
 # base, which Verilator evaluates wrongly, so the bench fails on them with no mutant on
+
+# the die sized from 61% of the first synthesis's scan-inserted cell area, and the specification's ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 8526400
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
