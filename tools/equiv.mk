@@ -2,7 +2,10 @@
 
 EQUIV ?= build/equiv
 EQUIV_THREADS ?= 4
-EQUIV_WALL ?= 1800
+
+# A good proof takes under a minute. A fault deep in a register loop can end as no answer only when the budget is
+# spent, so the budget bounds the time of a failing run.
+EQUIV_WALL ?= 600
 
 # the last database of the flow, written out without fill, taps and pad-ring spacers
 EQUIV_DATABASE ?= $(BUILD)/6_detail_place.odb
@@ -32,4 +35,4 @@ equiv: equiv-synth $(EQUIV_NETLIST)
 	$(EQUIV_JOB) --golden $(NETLIST) --netlist $(EQUIV_NETLIST) --work $(EQUIV)/layout $(EQUIV_SCAN)
 
 equiv-direct: $(EQUIV_NETLIST) $(NETLIST)
-	$(EQUIV_JOB) --hints $(BUILD)/synth/stages --netlist $(EQUIV_NETLIST) --work $(EQUIV)/direct $(EQUIV_SCAN)
+	$(EQUIV_JOB) --hints $(BUILD)/synth/stages --netlist $(EQUIV_NETLIST) --work $(EQUIV)/direct $(EQUIV_SCAN) --wall 1800

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import json
 import os
 import re
@@ -8,6 +7,7 @@ import shutil
 import subprocess
 import sys
 import time
+
 
 def blocks(text, keyword):
     for match in re.finditer(r'\b' + keyword + r'\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
@@ -48,15 +48,16 @@ def drop_ports(text, top, ports):
     kept = [name for name in names if name not in ports]
     if len(names) - len(kept) != len(ports):
         sys.exit(f'module {top} lacks one of the ports {" ".join(ports)}')
-    text = text[:header.start()] + f'module {top} (' + ', '.join(kept) + ');' + text[header.end():]
+    end = text.index('endmodule', header.end())
+    body = text[header.end():end]
 
-    # a dropped output stays as a wire, since the pads still name it
+    # a dropped output stays as a wire of the top, since its pad still drives it
     for port in ports:
-        text, count = re.subn(r'\boutput\s+((?:\[[^\]]*\]\s*)?)' + re.escape(port) + r'\s*;',
-                              lambda match: f'wire {match.group(1)}{port};', text, count=1)
+        body, count = re.subn(r'\boutput\s+((?:\[[^\]]*\]\s*)?)' + re.escape(port) + r'\s*;',
+                              lambda match: f'wire {match.group(1)}{port};', body, count=1)
         if count != 1:
-            sys.exit(f'no output declaration of {port}')
-    return text
+            sys.exit(f'no output declaration of {port} in module {top}')
+    return text[:header.start()] + f'module {top} (' + ', '.join(kept) + ');' + body + text[end:]
 
 
 def quoted(items):
@@ -127,6 +128,8 @@ def main():
     # core. The pads are read as the logic of their function pins instead.
     libraries = [os.path.realpath(lib) for lib in args.lib]
     if args.pad_lib:
+        if os.path.realpath(args.pad_lib) not in libraries:
+            sys.exit(f'the pad library {args.pad_lib} is not among the libraries')
         libraries.remove(os.path.realpath(args.pad_lib))
         with open(os.path.join(work, 'in', 'pads.lib'), 'w') as handle:
             handle.write(logic_pads(args.pad_lib))
