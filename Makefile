@@ -1,6 +1,4 @@
 include tools/tools.mk
-include verify.mk
-include power.mk
 
 BUILD ?= build/flow
 TOP := arnprior
@@ -103,7 +101,12 @@ bench-signoff:
 
 test: test-model test-units test-bench
 
-ci: test-model test-units bench-signoff flow check-floorplan early xcheck scan-sim
+ci: test-model test-units bench-signoff flow check-floorplan early equiv xcheck scan-sim
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# checks of their own, after the variables they use
+include verify.mk
+include power.mk
+include tools/equiv.mk
