@@ -7,7 +7,9 @@ read_db $build/6_detail_place.odb
 read_scene_constraints
 set_wire_values
 set_dont_use $dont_use_layout
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Clock trunks run on Metal4 and Metal5, whose resistance is a third of Metal2's. With trunks on Metal2
+# and Metal3 the extracted insertion delay of core_clk was 4.2 ns, over its limit of 3.5 ns.
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -32,7 +34,6 @@ if {[dict size $root_gates] != 5} {
 # IHP's Liberty limits fanout to 8, clock nets included, so no cluster may hold more.
 # The skew bound also keeps each SRAM and its read registers on one leaf level.
 set tree_skew 0.2
-set_cts_config -sink_clustering_size 8
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -no_gate_clones
 
 dict for {name location} $root_gates {
@@ -43,18 +44,8 @@ dict for {name location} $root_gates {
 
 # Leaf nets that the tree builder left without a buffer (a clock of ten registers or fewer) get one, since
 # sign-off asks for a built tree on every clock.
-set clock_pins [all_registers -clock_pins]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] eq "CLOCK" || [regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
-        lappend clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-}
 set leaf_nets {}
-foreach pin $clock_pins {
+foreach pin [all_registers -clock_pins] {
   set net [get_nets -of_objects $pin]
   if {$net ne ""} {
     dict set leaf_nets [get_full_name $net] 1
@@ -63,6 +54,9 @@ foreach pin $clock_pins {
 set bare 0
 foreach name [dict keys $leaf_nets] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "clock net $name not found in the database"
+  }
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -80,35 +74,18 @@ puts "clock leaf nets buffered after the tree: $bare"
 set ::clock_tree_built 1
 read_scene_constraints
 
-# Hold repair keeps 0.1 ns in hand at the SRAMs and 0.03 ns elsewhere. The SRAMs' extra 0.07 ns goes on their clock
-# pins as hold uncertainty for the repair only, and the constraints are read again afterwards.
+# hold margins: 0.1 ns into the SRAMs, whose hold time is long, and 0.03 ns elsewhere
 set hold_margin 0.03
-set sram_hold_extra 0.07
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
-        lappend sram_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-}
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] [get_pins $sram_clock_pins]
-}
-set_mode func
+add_sram_hold_margin 0.07
 
 # repair on placement wires
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+remove_sram_hold_margin
 detailed_placement
 check_placement -verbose
-
-read_scene_constraints
 estimate_parasitics -placement
 
 # reports

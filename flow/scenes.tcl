@@ -38,3 +38,34 @@ proc report_scene_slacks {file} {
   }
   close $out
 }
+
+# Hold repair keeps more in hand at the SRAMs than elsewhere. The difference goes on their clock pins as hold
+# uncertainty in both modes, and is removed again once the repair is done.
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return [get_pins $pins]
+}
+
+proc add_sram_hold_margin {extra} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $extra}] [sram_clock_pins]
+  }
+  set_mode func
+}
+
+proc remove_sram_hold_margin {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_clock_uncertainty -hold [sram_clock_pins]
+  }
+  set_mode func
+}

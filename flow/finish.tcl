@@ -1,0 +1,24 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+set source $build/10_eco.odb
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+read_db $source
+
+write_db $build/final.odb
+write_def $build/final.def
+
+# netlists without fill: one for timing, one with the supplies for LVS
+set fillers [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
+}]]
+write_verilog -remove_cells $fillers $build/final.v
+write_verilog -remove_cells $fillers -include_pwr_gnd $build/final_supplies.v
