@@ -10,3 +10,10 @@ place-2920-e,detailed placement,-1.00,-174.45,-0.69 (ideal clocks),"4,693",not r
 place-2920-f,detailed placement,-0.15,-0.65,-0.65 (ideal clocks),87 (Metal2 to Metal5),not run,2.078 cells,"bands A and B held as well, register file in band B"
 place-2920-g,detailed placement,-1.06,-1.06,-0.65 (ideal clocks),13,not run,2.076 cells,"register file and ring node in the north-east column; delay-table read mux spread"
 place-2920-h,detailed placement,-0.00,-0.00,-0.64 (ideal clocks),0,not run,2.074 cells,"grid engine in the south-east column; seed 2 gave 0.00 and 0 overflow"
+groute-2920-c,global route,-1.39,-71.90,0.05,"4,477 with capacity held back; 0 (3 at macro pins) with none",not run,,"clock tree and global route on place-2920-c; no capacity held back from the router"
+route-2920-c,ECO,-1.23,-343.29,0.08,0 (3 at macro pins),1,,"place-2920-c: detailed route -2.06 ns with 0 violations; lane 0 sample register north of the spectrum rows"
+route-2920-g,ECO,0.005,0.00,0.08,3 (one track each),0,2.158 cells,"place-2920-g: detailed route -0.14 ns; core_clk insertion 4.18 ns at slow, over 3.5"
+route-2920-h,ECO,0.024,0.00,0.09,0,0,2.152 cells,"place-2920-h; clock trunks on Metal4 and Metal5: insertion 3.30 ns, skew 0.25 ns at slow"
+signoff-2920-h-1,sign-off timing,-0.285,-0.573,0.032,0,0,2.152 cells,"first ECO round on own extraction; 2 pins over 300 fF; clocks pass, skew 0.26 ns"
+signoff-2920-h-2,sign-off timing,0.031,0.00,0.129,0,0,2.155 cells,"second ECO round on sign-off's SPEF; slack, electrical and clocks pass"
+eco-margin-2920-h,sign-off timing,-0.087,-0.205,0.031,0,0,2.153 cells,"one ECO round with 0.4 ns setup and 15% load margins; electrical passes"
