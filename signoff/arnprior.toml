@@ -92,18 +92,6 @@ modes = ["func"]
 reason = "chip reset pin, asserted asynchronously and released through one reset synchronizer in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n high for the whole shift"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "scan_en is held low in operation, so no scan input is selected at any flip-flop"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_tdm_receiver/frame_toggle*"]
 reason = "TDM frame toggle into the sample writer, two flip-flops in core_clk"
