@@ -8,7 +8,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 600
 
 # the last database of the flow, written out without fill, taps and pad-ring spacers
-EQUIV_DATABASE ?= $(BUILD)/6_detail_place.odb
+EQUIV_DATABASE ?= $(BUILD)/final.odb
 EQUIV_WRITTEN := $(EQUIV)/netlist/$(TOP).v
 EQUIV_NETLIST ?= $(EQUIV_WRITTEN)
 

@@ -6,6 +6,9 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 VIEWER := openroad
 
+# options of the layout tool beyond OpenROAD's, sourced by flow/settings.tcl
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 
