@@ -12,7 +12,7 @@ DIE_SIZE ?= 2920
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_SETTINGS := flow/settings.tcl flow/macros.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/macros.tcl $(LAYOUT_HOOKS)
 
 export BUILD DIE_SIZE THREADS PLATFORM KIT TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS SLOW_LIBS
 export NETLIST := $(BUILD)/synth/$(TOP).v
@@ -101,7 +101,7 @@ bench-signoff:
 
 test: test-model test-units test-bench
 
-ci: test-model test-units bench-signoff flow check-floorplan early equiv xcheck scan-sim
+ci: test-model test-units bench-signoff flow check-floorplan early route eco route-check equiv xcheck scan-sim
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -109,4 +109,5 @@ clean-flow:
 # checks of their own, after the variables they use
 include verify.mk
 include power.mk
+include flow/back_end.mk
 include tools/equiv.mk

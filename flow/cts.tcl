@@ -7,9 +7,7 @@ read_db $build/6_detail_place.odb
 read_scene_constraints
 set_wire_values
 set_dont_use $dont_use_layout
-# Clock trunks run on Metal4 and Metal5, whose resistance is a third of Metal2's. With trunks on Metal2
-# and Metal3 the extracted insertion delay of core_clk was 4.2 ns, over its limit of 3.5 ns.
-set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -32,9 +30,7 @@ if {[dict size $root_gates] != 5} {
 
 # clock tree
 # IHP's Liberty limits fanout to 8, clock nets included, so no cluster may hold more.
-# The skew bound also keeps each SRAM and its read registers on one leaf level.
-set tree_skew 0.2
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -no_gate_clones
+clock_tree_synthesis -sink_clustering_size 8 {*}[layout_options clock_tree_synthesis]
 
 dict for {name location} $root_gates {
   if {[[$block findInst $name] getLocation] ne $location} {

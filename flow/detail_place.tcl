@@ -5,7 +5,8 @@ read_db $build/5_scan_stitch.odb
 read_sdc $func_sdc
 set_wire_values
 set_dont_use $dont_use_layout
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# the clock nets take the signal layers until the tree is built
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # The reset bypasses stay single muxes, so that case analysis on test_mode keeps rst_n away from the reset pins.
 foreach inst [[ord::get_db_block] getInsts] {

@@ -7,7 +7,7 @@ read_db $build/8_global_route.odb
 read_scene_constraints
 set_wire_values
 set_dont_use $dont_use_layout
-set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $build/reports
 file mkdir $reports

@@ -3,16 +3,21 @@ source flow/scenes.tcl
 
 set ::clock_tree_built 1
 read_scene_views
-# A later round may start from the ECO's own result, with sign-off's parasitics of it.
+# A later round starts from the result of the round before, with sign-off's parasitics of it, and writes its
+# database, DEF, SPEF and reports under names of its own.
 set source $build/9_detail_route.odb
+set database $build/10_eco.odb
+set stage eco
 if {[info exists ::env(ECO_FROM)]} {
   set source $::env(ECO_FROM)
+  set database $::env(ECO_TO)
+  set stage $::env(ECO_NAME)
 }
 read_db $source
 read_scene_constraints
 set_wire_values
 set_dont_use $dont_use_layout
-set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -31,12 +36,12 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
   set load_margin 0
 } else {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $build/eco_start.spef
-  read_spef $build/eco_start.spef
+  write_spef $build/${stage}_start.spef
+  read_spef $build/${stage}_start.spef
   set setup_margin 0.4
   set load_margin 15
 }
-report_scene_slacks $reports/eco_before_scenes.txt
+report_scene_slacks $reports/${stage}_before_scenes.txt
 
 # the cells as routed, to tell afterwards what the repair touched
 remove_fillers
@@ -113,8 +118,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $changed] new or resized cells, $removed removed, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "$stage: [dict size $changed] new or resized cells, $removed removed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # fill and routing
 # Nets routed again can break antenna rules, and a diode needs a free site, so each round that leaves
@@ -123,13 +128,13 @@ set diode sg13g2_antennanp
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
 set round 1
 while {($violations > 0 || $antennas > 0) && $round < 4} {
   incr round
-  puts "eco round $round: $violations router violations, $antennas antenna violations"
+  puts "$stage round $round: $violations router violations, $antennas antenna violations"
   remove_fillers
   if {$antennas > 0} {
     repair_antennas $diode -ratio_margin 10
@@ -137,29 +142,29 @@ while {($violations > 0 || $antennas > 0) && $round < 4} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   set antennas [check_antennas]
 }
 
-write_db $build/10_eco.odb
-write_def $build/eco.def
+write_db $database
+write_def $build/$stage.def
 
-set out [open $reports/eco_summary.txt w]
+set out [open $reports/${stage}_summary.txt w]
 puts $out "cells new or resized: [dict size $changed]"
 puts $out "cells removed: $removed"
 puts $out "nets routed again: [dict size $touched]"
 puts $out "router violations: $violations"
 puts $out "routing rounds: $round"
-puts $out "antenna violations: [check_antennas -report_file $reports/eco_antennas.txt]"
+puts $out "antenna violations: [check_antennas -report_file $reports/${stage}_antennas.txt]"
 close $out
 
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
-report_scene_slacks $reports/eco_scenes.txt
-report_design_area > $reports/eco_area.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/eco_paths.txt
-report_checks -path_delay min -group_path_count 5 > $reports/eco_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_design_rules.txt
-puts "eco: $violations router violations"
+write_spef $build/$stage.spef
+read_spef $build/$stage.spef
+report_scene_slacks $reports/${stage}_scenes.txt
+report_design_area > $reports/${stage}_area.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/${stage}_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/${stage}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_design_rules.txt
+puts "$stage: $violations router violations"

@@ -7,7 +7,7 @@ foreach lef $lefs {
 foreach lib $slow_libs {
   read_liberty $lib
 }
-set source $build/10_eco.odb
+set source $build/11_eco_signoff.odb
 if {[info exists ::env(FINAL_SOURCE)]} {
   set source $::env(FINAL_SOURCE)
 }

@@ -6,7 +6,8 @@ read_db $build/3_power_grid.odb
 read_sdc $func_sdc
 set_wire_values
 set_dont_use $dont_use_layout
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# the clock nets take the signal layers until the tree is built
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # clock gates at the clock root: the south centre of band A, just above the core_clk pad
 set block [ord::get_db_block]
@@ -119,7 +120,8 @@ foreach {name region_spec} $place_regions {
 
 # Buffers added during placement would join no region and be placed outside, away from their nets, so the
 # placer leaves the netlist alone and detailed placement repairs it once the regions are gone.
-global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density \
+  {*}[layout_options global_placement]
 
 # The regions end here, since repair buffers and the clock tree would be kept out of them.
 foreach region $regions {
