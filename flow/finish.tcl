@@ -13,6 +13,22 @@ if {[info exists ::env(FINAL_SOURCE)]} {
 }
 read_db $source
 
+# signal ports on the bond pads' Metal5, the top signal layer; the pads reach TopMetal2 on every pin
+set block [ord::get_db_block]
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $port_layer {*}$corners
+    }
+  }
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 

@@ -17,3 +17,6 @@ route-2920-h,ECO,0.024,0.00,0.09,0,0,2.152 cells,"place-2920-h; clock trunks on 
 signoff-2920-h-1,sign-off timing,-0.285,-0.573,0.032,0,0,2.152 cells,"first ECO round on own extraction; 2 pins over 300 fF; clocks pass, skew 0.26 ns"
 signoff-2920-h-2,sign-off timing,0.031,0.00,0.129,0,0,2.155 cells,"second ECO round on sign-off's SPEF; slack, electrical and clocks pass"
 eco-margin-2920-h,sign-off timing,-0.087,-0.205,0.031,0,0,2.153 cells,"one ECO round with 0.4 ns setup and 15% load margins; electrical passes"
+signoff-full-1,whole sign-off,0.031,0.00,0.129,0,0,2.155 cells,"every check; fails rtl (88 registers joined by synthesis), crossings (two entries matching nothing), routing (ports on TopMetal2), drc density; lvs, gatesim, power, ir pass"
+signoff-fix-1,sign-off crossings and rtl,,,,,,,"crossings pass with the two entries removed; rtl with [[retimed]] stops, since random cycles never start a hop"
+signoff-routing-1,sign-off routing,,,,0,0,,"copy of signoff-full-1's DEF with the signal ports on the bond pads' Metal5: routing 6 of 6"

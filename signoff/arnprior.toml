@@ -142,9 +142,3 @@ max = 8526400
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
-
-# synthesis merged the normalizer's flag pipeline and the grid halves' word registers, which the
-# equivalence proof of the synthesized netlist against the RTL (make equiv-synth, free registers) covers
-[[retimed]]
-registers = ["u_core.u_transform.g_lane*.u_lane.u_normalizer.*", "u_core.u_grid.g_half*.u_half.*"]
-reason = "synthesis joins registers that are equal from reset in the normalizer's flag pipeline and the grid halves' word stage; the RTL against the synthesized netlist is proved by the equivalence checker with free registers"
