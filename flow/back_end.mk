@@ -51,7 +51,7 @@ $(BUILD)/11_eco_signoff.odb: $(BUILD)/10_eco.odb $(ECO_SPEF)/$(SIGNOFF_SLOW).spe
 $(BUILD)/final.odb: $(BUILD)/11_eco_signoff.odb $(BUILD)/stamps/finish
 	$(call run_layout,flow/finish.tcl,$(BUILD)/final.log)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/finish.py
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/finish.py flow/fill.py
 	python3 flow/finish.py > $(BUILD)/final_gds.log 2>&1 || { tail -20 $(BUILD)/final_gds.log; exit 1; }
 
 $(BUILD)/routed.png: $(BUILD)/final.odb flow/picture.py

@@ -58,7 +58,7 @@ subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "s
                 "-rd", f"input={merged}", "-rd", f"output={sealed}"],
                env=environment, check=True)
 
-# Only the metals are filled: the kit's Activ and GatPoly step takes far too long on a die of this size.
-subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
-                "-rd", f"output_file={os.path.join(build, 'final.gds')}", "-rd", "no_activ", sealed],
-               env=environment, check=True)
+# Fill is drawn by the flow's own script: the kit's Activ and GatPoly step takes far too long on a die of this size.
+subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "fill.py"),
+                "--top", top, sealed, os.path.join(build, "final.gds")],
+               check=True)
