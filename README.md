@@ -64,7 +64,9 @@ Open, with their rows in [signoff/pending](signoff/pending):
 - the die exceeds 7 mm2 at 61% utilization (8.53 mm2);
 - the rtl check pairs 88 registers wrongly where synthesis joins registers
   that hold the same value;
-- the density rules of DRC, since the GDS has metal fill only;
+- the density rules of DRC on the signed layout, whose GDS had metal fill
+  only; the own tiled fill now in the flow passes the kit's density deck on a
+  copy of it, and has not been through sign-off;
 - the own clock report reads 4.04 ns of insertion on the layout that make
   rebuilds, against 3.30 ns on the hand-run layout of signoff-full-1.
 
