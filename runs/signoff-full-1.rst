@@ -31,6 +31,22 @@ Results
    FAIL  routing      5 of 6 items passed
          fail top_layer: 27 nets above Metal5: core_clk on TopMetal2 at 1328.000 105.000 um, ...
    PASS  lvs          27 of 27 items passed
+   FAIL  drc          3 of 10 items passed
+         fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+         fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+         fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+         fail rule/M2Fil.h: 16 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...'
+         note: not counted: 574 markers inside black boxes, where a bond pad meets its I/O cell
+   FAIL  goals        2 of 3 items passed
+         fail die_area_um2: 8.5264e+06 (at most 7e+06)
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for arnprior
+   figures: ... die_area_um2=8.5264e+06 core_area_um2=4.8312e+06 cell_area_um2=2.1547e+06
+   power_mw=249.21 setup_slack_ns=0.030539 hold_slack_ns=0.1292
+   SIGNOFF FAIL arnprior (not signed off): 24 passed; failed: rtl, crossings, routing, drc, goals, record
+
+The run took 2 hours 37 minutes on 8 cores, most of it in the DRC decks with
+the extra rules. Every deck but the density deck found no marker.
 
 Causes and fixes
 ----------------
@@ -54,3 +70,14 @@ inputs reach no register with ``scan_en`` low. Both entries were removed
 above the top signal layer. The final stage now puts them on the bond pads'
 Metal5, which the pad cell also covers. A routing check on a copy of this
 layout with the ports moved passed 6 of 6 items.
+
+``drc``: the GDS had the kit's metal fill only. The flow now draws its own
+tiled fill of Activ, GatPoly and every metal (``flow/fill.py``); the kit's
+density deck finds no marker on a copy of this GDS with it. No sign-off DRC
+has run on a GDS with the new fill.
+
+``record``: ``runs/signoff.csv`` was first written from this layout with
+``--record`` on the placement, goals and slack checks.
+
+``goals``: the die of 8.53 mm2 follows from 61% utilization of the measured
+cell area and stays open (see the floorplan chapter).

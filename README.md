@@ -19,8 +19,8 @@ their versions, are in [tools/README.rst](tools/README.rst).
 ## Targets and results
 
 The base revision (`TALKERS = 1`, `LANES = 2`) is **not signed off**: the
-whole sign-off run signoff-full-1 passed every check but `rtl`, `crossings`,
-`routing`, `drc` and the die goal, and the open items stand in
+whole sign-off run signoff-full-1 passed 24 checks and failed `rtl`, `crossings`,
+`routing`, `drc`, the die goal and `record`, and the open items stand in
 [signoff/pending](signoff/pending) with their figures. Every figure names the
 run or test that gave it; runs are recorded in [runs/runs.csv](runs/runs.csv)
 and the records beside it. The layout of signoff-full-1 was built at commit
@@ -45,7 +45,7 @@ cb1b38c from the netlist synthesized for run place-2920-h.
 | grid current density | within DC limits | worst segment at 64.6% of its limit | `make grid-em` |
 | equivalence | final netlist equals the RTL | proved (equiv); rtl check open | signoff-full-1 equiv, rtl |
 | LVS | clean | 27 of 27 items | signoff-full-1 lvs |
-| DRC | clean | density rules open; main, front, wells and five extra decks clean | signoff-full-1 drc |
+| DRC | clean | density rules open (metal fill only); every other deck, extra rules included, clean | signoff-full-1 drc |
 
 Flat timing across a hierarchy does not apply: the chip is one level.
 
