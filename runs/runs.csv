@@ -20,3 +20,4 @@ eco-margin-2920-h,sign-off timing,-0.087,-0.205,0.031,0,0,2.153 cells,"one ECO r
 signoff-full-1,whole sign-off,0.031,0.00,0.129,0,0,2.155 cells,"every check; fails rtl (88 registers joined by synthesis), crossings (two entries matching nothing), routing (ports on TopMetal2), drc density; lvs, gatesim, power, ir pass"
 signoff-fix-1,sign-off crossings and rtl,,,,,,,"crossings pass with the two entries removed; rtl with [[retimed]] stops, since random cycles never start a hop"
 signoff-routing-1,sign-off routing,,,,0,0,,"copy of signoff-full-1's DEF with the signal ports on the bond pads' Metal5: routing 6 of 6"
+signoff-flow2-1,sign-off routing and lvs,,,,0,0,,"layout rebuilt by make from commit 144c4e0 with the signal ports on Metal5 in the final stage: routing 6 of 6, lvs 27 of 27"

@@ -72,7 +72,8 @@ Open, with their rows in [signoff/pending](signoff/pending):
 
 The crossings and routing failures of signoff-full-1 are fixed in the
 configuration and the final stage; a check of each on its own passed
-(runs signoff-fix-1 and signoff-routing-1), and the whole run has not been
+(runs signoff-fix-1 and signoff-routing-1), and routing and LVS pass on the
+layout that make rebuilds (run signoff-flow2-1). The whole run has not been
 repeated since.
 
 ## RTL freeze
