@@ -28,24 +28,24 @@ cb1b38c from the netlist synthesized for run place-2920-h.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| report latency | at most 15,360 cycles | 12,612 cycles | bench `test=sustained` |
-| bit-exact reports | every report equals the model's | 8 of 8 bench runs, 16 of 16 gate-level runs | signoff-full-1 bench, gatesim |
-| coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | signoff-full-1 coverage |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff-full-1 mutants |
-| size | about 98,000 cells | 103,850 cells (100,760 without buffers and ties) | synth-first |
-| standard-cell area | 61% utilization | 1.703 mm2, 1.969 mm2 scan-inserted | synth-first |
-| die | square, at most 7 mm2 | 2,920 um side, 8.53 mm2 (open) | synth-first, floorplan chapter |
+| report latency | at most 15,360 cycles | 12,612 cycles | bench `test=sustained`, signoff-full-1 (cb1b38c) |
+| bit-exact reports | every report equals the model's | 8 of 8 bench runs, 16 of 16 gate-level runs | signoff-full-1 bench, gatesim (cb1b38c) |
+| coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | signoff-full-1 coverage (cb1b38c) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff-full-1 mutants (cb1b38c) |
+| size | about 98,000 cells | 103,850 cells (100,760 without buffers and ties) | synth-first (8d74c7b) |
+| standard-cell area | 61% utilization | 1.703 mm2, 1.969 mm2 scan-inserted | synth-first (8d74c7b) |
+| die | square, at most 7 mm2 | 2,920 um side, 8.53 mm2 (open) | signoff-full-1 goals (cb1b38c) |
 | SRAM area | about 1.34 mm2 | 1.612 mm2 (kit macros) | floorplan chapter |
-| setup, 153.6 MHz, slow corner | no negative slack | +0.031 ns func, +3.67 ns shift | signoff-full-1 slack |
-| hold, slow and fast | no negative slack | +0.129 ns (fast), +0.406 ns (slow) | signoff-full-1 slack |
-| clock insertion from the pad | at most 3.5 ns | 3.30 ns own report; 2.20 ns mean latency by sign-off | route-2920-h, signoff-2920-h-2 |
-| clock skew | at most 0.6 ns | 0.24 ns own report; 0.263 ns by sign-off | route-2920-h, signoff-2920-h-2 |
-| idle power | at most 15% of full load | 9.73% (synthesized netlist), 9.43% (routed) | `make idle-ratio` |
-| static IR drop | at most 3% a rail | 0.10% VDD, 0.09% VSS | signoff-full-1 ir |
-| grid current density | within DC limits | worst segment at 64.6% of its limit | `make grid-em` |
-| equivalence | final netlist equals the RTL | proved (equiv); rtl check open | signoff-full-1 equiv, rtl |
-| LVS | clean | 27 of 27 items | signoff-full-1 lvs |
-| DRC | clean | density rules open (metal fill only); every other deck, extra rules included, clean | signoff-full-1 drc |
+| setup, 153.6 MHz, slow corner | no negative slack | +0.031 ns func, +3.67 ns shift | signoff-full-1 slack (cb1b38c) |
+| hold, slow and fast | no negative slack | +0.129 ns (fast), +0.406 ns (slow) | signoff-full-1 slack (cb1b38c) |
+| clock insertion from the pad | at most 3.5 ns | 3.30 ns own report, 4.04 ns on the make-built layout (open); 2.20 ns mean latency by sign-off | route-2920-h, signoff-2920-h-2 (87f53e8) |
+| clock skew | at most 0.6 ns | 0.24 ns own report; 0.263 ns by sign-off | route-2920-h, signoff-2920-h-2 (87f53e8) |
+| idle power | at most 15% of full load | 9.73% (synthesized netlist), 9.43% (routed) | `make idle-ratio` (8b21edf) |
+| static IR drop | at most 3% a rail | 0.10% VDD, 0.09% VSS | signoff-full-1 ir (cb1b38c) |
+| grid current density | within DC limits | worst segment at 64.6% of its limit | `make grid-em` (8b21edf) |
+| equivalence | final netlist equals the RTL | proved (equiv); rtl check open | signoff-full-1 equiv, rtl (cb1b38c) |
+| LVS | clean | 27 of 27 items | signoff-full-1 lvs (cb1b38c); signoff-flow2-1 (144c4e0) |
+| DRC | clean | density rules open (metal fill only); every other deck, extra rules included, clean | signoff-full-1 drc (cb1b38c) |
 
 Flat timing across a hierarchy does not apply: the chip is one level.
 
