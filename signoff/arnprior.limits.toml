@@ -63,3 +63,11 @@ against = "pin"
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 15360
+
+[[goal]]
+figure = "die_area_um2"
+max = 8526400
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000

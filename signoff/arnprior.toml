@@ -130,15 +130,3 @@ reason = "read data held while the response toggle crosses, taken when the synch
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
-
-# Yosys writes the variable-position writes of these two modules as indexed part-selects with a negative
-# base, which Verilator evaluates wrongly, so the bench fails on them with no mutant on
-
-# the die sized from 61% of the first synthesis's scan-inserted cell area, and the specification's ceiling
-[[goal]]
-figure = "die_area_um2"
-max = 8526400
-
-[[goal]]
-figure = "die_area_um2"
-max = 7000000
