@@ -20,6 +20,7 @@ module grid (
   logic         read_enable;
   logic [9:0]   read_point;
   logic [63:0]  delays;
+  logic [63:0]  word;
   logic         half_start;
   logic [3:0]   gcc_read_enable;
   logic [31:0]  gcc_read_address;
@@ -63,6 +64,14 @@ module grid (
     .sums        (sums)
   );
 
+  // one delay word for both halves
+  // It runs on the first half's clock, whose gate is open whenever the second half's is.
+  always_ff @(posedge clk_grid[0]) begin
+    if (half_start) begin
+      word <= delays;
+    end
+  end
+
   for (genvar half = 0; half < 2; half++) begin : g_half
     grid_half #(
       .HALF (half)
@@ -70,7 +79,7 @@ module grid (
       .clk          (clk_grid[half]),
       .rst_n        (rst_n),
       .start        (half_start),
-      .delays       (delays),
+      .delays       (word),
       .read_enable  (gcc_read_enable[2*half +: 2]),
       .read_address (gcc_read_address[16*half +: 16]),
       .read_data    (gcc_read_data[64*half +: 64]),

@@ -47,7 +47,6 @@ module grid_half #(
 
   logic        active;
   logic [2:0]  step;
-  logic [63:0] word;
 
   logic        valid_1;
   logic        first_1;
@@ -102,12 +101,6 @@ module grid_half #(
     end else if (active) begin
       active <= step != 3'd6;
       step <= step + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      word <= delays;
     end
   end
 
@@ -182,8 +175,8 @@ module grid_half #(
     // pair lag in eighths
     assign pair = 5'(14 * HALF + bank) + {1'b0, step, 1'b0};
     assign microphones = pair_microphones(pair);
-    assign delay_first = word[8*microphones[5:3] +: 8];
-    assign delay_second = word[8*microphones[2:0] +: 8];
+    assign delay_first = delays[8*microphones[5:3] +: 8];
+    assign delay_second = delays[8*microphones[2:0] +: 8];
 
     always_ff @(posedge clk) begin
       lag_1[bank] <= {1'b0, delay_first} - {1'b0, delay_second};
