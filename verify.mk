@@ -29,10 +29,12 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	@grep -q '^XCHECK PASS' $(VERIFY)/xcheck/netlist.log
 	@echo "reset check on $(XCHECK_NETLIST): pass"
 
-# shift through every chain of the stitched netlist, which only the placed database holds
+# shift through every chain of the stitched netlist, which only the placed database holds, held to the chain
+# description that the stitcher wrote beside it
 SCAN_DATABASE ?= $(BUILD)/6_detail_place.odb
 SCAN_WRITTEN := $(VERIFY)/scan/arnprior_scan.v
 SCAN_NETLIST ?= $(SCAN_WRITTEN)
+SCAN_CHAINS ?= $(dir $(SCAN_DATABASE))scan_chains.txt
 
 $(SCAN_WRITTEN): $(SCAN_DATABASE) flow/scan_netlist.tcl
 	@mkdir -p $(dir $@)
@@ -40,7 +42,7 @@ $(SCAN_WRITTEN): $(SCAN_DATABASE) flow/scan_netlist.tcl
 
 scan-sim: $(SCAN_NETLIST)
 	@mkdir -p $(VERIFY)/scan
-	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --plusargs $(VERIFY)/scan/chains.f
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --plusargs $(VERIFY)/scan/chains.f
 	@printf '%s\n' $(SCAN_NETLIST) $(KIT_MODELS) tests/scan/scan_tb.sv > $(VERIFY)/scan/scan.f
 	@cat $(VERIFY)/scan/chains.f >> $(VERIFY)/scan/scan.f
 	$(call run_four_state,$(VERIFY)/scan/scan.f,scan_tb,$(VERIFY)/scan/scan.log)

@@ -59,14 +59,68 @@ proc domain_of_net {net} {
   return $domain
 }
 
-# flip-flops by domain, with their places; a synchronizer's first stage and the flip-flop that it feeds go as one
-set flops {}
-set follows {}
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$inst isCore] && [$master isSequential] && ![string match sg13g2_slgcp* [$master getName]]}]
+}
+
+# A segment is a scan flip-flop and the plain flip-flops that follow it, each on the Q of the one before, on its
+# D net as the only load, and on the same clock net. The chain enters at the head and leaves at the tail.
+set segment {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set members [list $inst]
+  set clock [[$inst findITerm CLK] getNet]
+  while 1 {
+    set q [[[lindex $members end] findITerm Q] getNet]
+    if {$q eq "NULL"} break
+    set loads {}
+    foreach iterm [$q getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set next [[lindex $loads 0] getInst]
+    if {![is_flop $next] || [string match sg13g2_sdf* [[$next getMaster] getName]] ||
+        [[[lindex $loads 0] getMTerm] getName] ne "D" || [[$next findITerm CLK] getNet] ne $clock} break
+    lappend members $next
+  }
+  dict set segment [$inst getName] $members
+}
+set in_segment 0
+foreach members [dict values $segment] {
+  incr in_segment [llength $members]
+}
+set plain {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+set scan_flops [dict size $segment]
+if {$in_segment != $scan_flops + [llength $plain]} {
+  error "[llength $plain] plain flip-flops, but [expr {$in_segment - $scan_flops}] follow a scan flip-flop"
+}
+set heads 0
+foreach members [dict values $segment] {
+  if {[llength $members] > 1} {
+    incr heads
+  }
+}
+puts "scan segments: $heads, with [llength $plain] plain flip-flops"
+
+# scan elements by domain, with their heads' places and their lengths; a synchronizer's first stage and the
+# flip-flop that it feeds go as one
+set flops {}
+set length {}
+set follows {}
+foreach {name members} $segment {
+  set inst [lindex $members 0]
   lassign [$inst getLocation] x y
   set domain [domain_of_net [[$inst findITerm CLK] getNet]]
-  dict lappend flops $domain [list [$inst getName] $x $y]
+  dict lappend flops $domain [list $name $x $y]
+  dict set length $name [llength $members]
   if {[regexp {(^|[./])stage(_reg)?([$\[]|$)} [$inst getName]]} {
     set loads {}
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
@@ -120,12 +174,24 @@ dict for {domain chains} $chains_of {
   }
   set order [keep_pairs [serpentine [dict get $flops $domain] $scan_stripe $dbu] $follows]
   set count [llength $chains]
-  set total [llength $order]
+  set total 0
+  foreach name $order {
+    incr total [dict get $length $name]
+  }
+
+  # chains are cut between elements at equal shares of the domain's flip-flops
   set start 0
+  set end 0
+  set passed 0
   for {set i 0} {$i < $count} {incr i} {
-    set end [expr {($total * ($i + 1)) / $count}]
+    set share [expr {($total * ($i + 1)) / $count}]
+    while {$end < [llength $order] && $passed + [dict get $length [lindex $order $end]] / 2 < $share} {
+      incr passed [dict get $length [lindex $order $end]]
+      incr end
+    }
     # a cut between a synchronizer stage and its follower moves one flip-flop on
-    if {$end < $total && [dict exists $follows [lindex $order [expr {$end - 1}]]]} {
+    if {$end < [llength $order] && [dict exists $follows [lindex $order [expr {$end - 1}]]]} {
+      incr passed [dict get $length [lindex $order $end]]
       incr end
     }
     dict set chain_flops [lindex $chains $i] [lrange $order $start [expr {$end - 1}]]
@@ -133,21 +199,24 @@ dict for {domain chains} $chains_of {
   }
 }
 
-# stitch: scan_in pad, each flip-flop's scan data from the previous one's Q, the last Q to the scan_out pad
+# stitch: scan_in pad, each head's scan data from the previous tail's Q, the last Q to the scan_out pad
+set description [open $build/scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $chain_flops]] {
   set previous [[pad_pin $block "scan_in\[$chain\]" p2c] getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_core_$chain"]
     [pad_pin $block "scan_in\[$chain\]" p2c] connect $previous
   }
+  set elements {}
   foreach name [dict get $chain_flops $chain] {
-    set inst [$block findInst $name]
-    [$inst findITerm SCD] connect $previous
-    set q [$inst findITerm Q]
+    set members [dict get $segment $name]
+    [[lindex $members 0] findITerm SCD] connect $previous
+    set q [[lindex $members end] findITerm Q]
     if {[$q getNet] eq "NULL"} {
-      $q connect [odb::dbNet_create $block "scan_q_[$inst getId]"]
+      $q connect [odb::dbNet_create $block "scan_q_[[lindex $members end] getId]"]
     }
     set previous [$q getNet]
+    lappend elements [lmap inst $members {string map {\\ {}} [$inst getName]}]
   }
   set out [pad_pin $block "scan_out\[$chain\]" c2p]
   set tied [$out getNet]
@@ -160,9 +229,16 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
       odb::dbNet_destroy $tied
     }
   }
-  set flops_in_chain [dict get $chain_flops $chain]
-  puts [format "scan chain %d: %d flip-flops, %s to %s" $chain [llength $flops_in_chain] \
-    [lindex $flops_in_chain 0] [lindex $flops_in_chain end]]
+  set flops_in_chain [concat {*}$elements]
+  puts [format "scan chain %d: %d flip-flops in %d elements, %s to %s" $chain [llength $flops_in_chain] \
+    [llength $elements] [lindex $flops_in_chain 0] [lindex $flops_in_chain end]]
+
+  # chain description for the shift simulation: a header, then one element a line, head first
+  puts $description "chain $chain [dict get $scan_chains $chain] [llength $flops_in_chain]"
+  foreach members $elements {
+    puts $description [join $members " "]
+  }
 }
+close $description
 
 write_db $build/5_scan_stitch.odb

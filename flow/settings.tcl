@@ -68,6 +68,9 @@ set scan_swap {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_stripe 40.0
+# The FFT delay-line flip-flops shift through their own functional path, so inside a segment they stay plain and
+# only the segment head, the stage's store register, gets a scan twin.
+set scan_segment_cells {*.g_flops.line*}
 
 # placement
 set place_density 0.70
