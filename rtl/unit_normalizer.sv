@@ -11,7 +11,7 @@ module unit_normalizer #(
   output logic [TAG_BITS-1:0] tag_out
 );
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 11;
   localparam logic signed [16:0] START = 17'sd9949;
 
   logic [TAG_BITS-1:0] tag [STAGES];
@@ -32,67 +32,76 @@ module unit_normalizer #(
 
   assign tag_out = tag[STAGES-1];
 
-  // bit length of the larger magnitude
+  // magnitudes
   logic signed [32:0] x1;
   logic signed [32:0] y1;
-  logic [4:0] right1;
-  logic [3:0] left1;
-  logic use_right1;
-  logic zero1;
+  logic [31:0] magnitude1;
   logic [31:0] x_abs;
   logic [31:0] y_abs;
-  logic [31:0] magnitude;
-  logic [5:0] length;
 
   assign x_abs = 32'(x[32] ? -x : x);
   assign y_abs = 32'(y[32] ? -y : y);
-  assign magnitude = x_abs | y_abs;
+
+  always_ff @(posedge clk) begin
+    x1 <= x;
+    y1 <= y;
+    magnitude1 <= x_abs | y_abs;
+  end
+
+  // bit length of the larger magnitude
+  logic signed [32:0] x2;
+  logic signed [32:0] y2;
+  logic [4:0] right2;
+  logic [3:0] left2;
+  logic use_right2;
+  logic zero2;
+  logic [5:0] length;
 
   always_comb begin
     length = '0;
     for (int i = 0; i < 32; i++) begin
-      if (magnitude[i]) begin
+      if (magnitude1[i]) begin
         length = 6'(i + 1);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    x1 <= x;
-    y1 <= y;
-    use_right1 <= length > 6'd15;
-    right1 <= 5'(length - 6'd15);
-    left1 <= 4'(6'd15 - length);
-    zero1 <= magnitude == '0;
+    x2 <= x1;
+    y2 <= y1;
+    use_right2 <= length > 6'd15;
+    right2 <= 5'(length - 6'd15);
+    left2 <= 4'(6'd15 - length);
+    zero2 <= magnitude1 == '0;
   end
 
   // scale to 15 bits
-  logic signed [15:0] x2;
-  logic signed [15:0] y2;
-  logic zero2;
+  logic signed [15:0] x3;
+  logic signed [15:0] y3;
+  logic zero3;
   logic [15:0] x_right;
   logic [15:0] y_right;
   logic [15:0] x_left;
   logic [15:0] y_left;
 
-  assign x_right = 16'(x1 >>> right1);
-  assign y_right = 16'(y1 >>> right1);
-  assign x_left = x1[15:0] << left1;
-  assign y_left = y1[15:0] << left1;
+  assign x_right = 16'(x2 >>> right2);
+  assign y_right = 16'(y2 >>> right2);
+  assign x_left = x2[15:0] << left2;
+  assign y_left = y2[15:0] << left2;
 
   always_ff @(posedge clk) begin
-    x2 <= use_right1 ? x_right : x_left;
-    y2 <= use_right1 ? y_right : y_left;
-    zero2 <= zero1;
+    x3 <= use_right2 ? x_right : x_left;
+    y3 <= use_right2 ? y_right : y_left;
+    zero3 <= zero2;
   end
 
   // right half plane
-  logic signed [17:0] x3;
-  logic signed [17:0] y3;
+  logic signed [17:0] x4;
+  logic signed [17:0] y4;
 
   always_ff @(posedge clk) begin
-    x3 <= x2[15] ? -18'(x2) : 18'(x2);
-    y3 <= x2[15] ? -18'(y2) : 18'(y2);
+    x4 <= x3[15] ? -18'(x3) : 18'(x3);
+    y4 <= x3[15] ? -18'(y3) : 18'(y3);
   end
 
   // flags beside the cordic
@@ -102,8 +111,8 @@ module unit_normalizer #(
   logic [6:0] czero;
 
   always_ff @(posedge clk) begin
-    cflip <= {cflip[5:0], x2[15]};
-    czero <= {czero[5:0], zero2};
+    cflip <= {cflip[5:0], x3[15]};
+    czero <= {czero[5:0], zero3};
   end
 
   // cordic, two steps a stage
@@ -112,8 +121,8 @@ module unit_normalizer #(
   logic signed [16:0] cu [7];
   logic signed [16:0] cv [7];
 
-  assign cx[0] = x3;
-  assign cy[0] = y3;
+  assign cx[0] = x4;
+  assign cy[0] = y4;
   assign cu[0] = START;
   assign cv[0] = '0;
 
