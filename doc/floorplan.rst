@@ -11,22 +11,59 @@ of the rows. The numbers below are those of the flow settings
 Die and pad ring
 ----------------
 
-The die side is set by ``DIE_SIZE`` in the Makefile. Each side loses 320 um to
-the pad ring (seal-ring offset 70 um, bond pad 70 um, I/O cell 180 um) and
-40 um to the core power ring, so the core is the die side less 720 um, rounded
-down to the site (0.48 um) and row (3.78 um) grid. The core starts at x = 360 um
-and y = 362.88 um, the first row line above 360 um.
+The die side is set by ``DIE_SIZE`` in the Makefile. Each side loses 309 um
+outside the core, and the core starts on the first site (0.48 um) and row
+(3.78 um) line beyond that, at x = 309.12 um and y = 309.96 um. The core is
+the die side less 618.24 um, rounded down to the same grids. Every figure in the
+ring is the kit's minimum, from the SG13G2 Layout Rules and from the seal ring
+that the kit's generator draws:
 
-==================  ==============  ==============
-figure              trial           as built
-==================  ==============  ==============
-die side            2,640 um        2,920 um
-die area            6.97 mm2        8.53 mm2
-core                1,920 x 1,920   2,199.84 x 2,196.18 um
-core area           3.69 mm2        4.83 mm2
-macros              1.612 mm2       1.612 mm2
-core less macros    2.075 mm2       3.219 mm2
-==================  ==============  ==============
+==========================  =========  =============================================
+part (die edge inward)      width      minimum set by
+==========================  =========  =============================================
+seal ring                   36.4 um    the kit's generator: 25 um edge box, Passiv
+                                       ring 4.2 um (Seal.e), 3 um gap, EdgeSeal ring
+                                       4.2 um (Seal.a, Seal.f)
+seal ring to bond pad       7.6 um     Pad.d, pad space to EdgeSeal 7.5 um (6.9 Pad
+                                       Dimensions)
+bond pad                    70 um      the bond pad cell, abutting its I/O cell
+I/O cell                    180 um     the kit's I/O cells
+I/O cell to core ring       2 um       TM1.b and TM2.b (5.22 TopMetal1, 5.25
+                                       TopMetal2), against the I/O cells' TopMetal1
+                                       and TopMetal2 obstructions at their inner edge
+core ring                   12 um      two 5 um rings 2 um apart (TM2.b), see Power
+                                       grid
+core ring to core           1 um       keeps the ring's via stacks clear of the
+                                       cells in the first site
+==========================  =========  =============================================
+
+The pad's distance to the seal ring is taken from the bond pad's outline, not
+from its passivation opening, which lies 2.1 um further in. Two recommended
+rules are not met. Pad.dR asks for 25 um from pad to EdgeSeal for wedge
+bonding, which the earlier ring held (33.6 um), so a package that bonds by
+wedge needs 17.4 um more on each side. Pad.d1R asks for 11.2 um from pad to
+Activ, and the opening is 8.1 um from the I/O cell's Activ in either ring. The run record ``runs/die-ring.rst``
+shows the ring clean by the kit's DRC deck.
+
+For the core that 61% utilization needs (see Utilization) the die is:
+
+==================  ==============  ==============  ==============
+figure              trial           built           minimum ring
+==================  ==============  ==============  ==============
+outside the core    360 um          360 um          309 um
+die side            2,640 um        2,920 um        2,819 um
+die area            6.97 mm2        8.53 mm2        7.95 mm2
+core                1,920 x 1,920   2,199.84 x      2,200.32 x
+                                    2,196.18 um     2,196.18 um
+core area           3.69 mm2        4.83 mm2        4.83 mm2
+macros              1.612 mm2       1.612 mm2       1.612 mm2
+core less macros    2.075 mm2       3.219 mm2       3.220 mm2
+==================  ==============  ==============  ==============
+
+The built column is the die of run place-2920-h, with the earlier ring (seal
+ring offset 70 um, core ring 10 um wide, 4 um apart, 6 um from the core, 10 um
+from the I/O cells). The minimum ring column is run die-ring, 2 x 309.12 um
+plus the 2,199.84 um core, rounded up to the 1 um I/O site.
 
 The trial die does not hold the first synthesis (run trial-2640), and the die
 as built exceeds the 7 mm2 of the requirements. See Utilization.
@@ -151,12 +188,19 @@ Metal5             east-west  2.0 um       14 um        straps over every SRAM, 
                                                         and VSS!
 TopMetal1          north      4.0 um       75.6 um      core stripes
 TopMetal2          east-west  4.0 um       75.6 um      core stripes
-TopMetal1/2 ring   both       10.0 um      4 um apart   core ring, 6 um outside the
+TopMetal1/2 ring   both       5.0 um       2 um apart   core ring, 1 um outside the
                                                         core, joined to the supply pads
 =================  =========  ===========  ===========  ===============================
 
 Metal5 straps lie only over the macros, so Metal5 stays free for signals in the
-bands. Static IR drop and current density are not yet analysed.
+bands.
+
+The ring is sized by current density. Each rail carries about 210 mA at full
+load (see the Power chapter), shared by four supply pads, so a pad feeds about
+53 mA into the ring, 57 mA with the final drop's 8% more logic. Even if all of
+it ran one way, a 5 um ring stays at 76% of the TopMetal1 limit (15 mA/um) and
+71% of the TopMetal2 limit (16 mA/um). Sign-off's IR analysis feeds the grid at
+its TopMetal2 pins, so the ring's own drop is not part of its figure. Static IR drop and current density are not yet analysed.
 
 Utilization
 -----------
@@ -164,7 +208,11 @@ Utilization
 Utilization is the standard-cell area of the scan-inserted netlist, before
 placement buffering, over the core area less the macro footprints. The first
 synthesis (run synth-first) has 1.703 mm2 of cells, and the scan swap adds
-14.5 um2 to each of 18,306 registers, 0.266 mm2, for 1.969 mm2.
+14.5 um2 to each of 18,306 registers, 0.266 mm2, for 1.969 mm2. Since the FFT
+delay lines became scan segments (see Scan), the current netlist's 1.714 mm2
+of cells take the swap on 10,785 of its 18,465 registers and come to
+1.871 mm2 (run die-scan). At 61% that needs 4.68 mm2 of core and a 2,883 um
+die (8.31 mm2), which is still over 7 mm2.
 
 ==============================  ===========  ==================
 figure                          trial        as built
@@ -177,24 +225,63 @@ placed cells, place-2920-b      (none)       2.048 mm2 (63.6%)
 ==============================  ===========  ==================
 
 The die as built is sized from 61%: 1.969 / 0.61 + 1.612 = 4.84 mm2 of core,
-2,200 um square, 2,920 um of die. The final drop adds about 8% of logic, which
-would bring the as-built core to about 66%.
+2,200 um square, 2,920 um of die.
+
+The final revision keeps this core. Its additions are estimated at 0.074 mm2
+of scan-inserted cells, mostly the grid engine's azimuth entries (see the
+Final revision section of the Specification chapter), which brings the core to
+about 63.5%. The 8% of logic that the requirements allow would bring it to
+66.1%. The grid engine and the trackers stay in the south-east column, and the
+register file in the north-east column.
 
 The floorplan check (``make check-floorplan``) holds the placed design to the
-row table, the halos, the pad sides, the scan chains and the routing layers,
+row table, the halos, the pad sides, the core ring (both nets on every side, at
+their width and 2 um clear of the I/O cells), the scan chains and the routing layers,
 and the placed utilization to at most 66%.
 
 Scan
 ----
 
-After the floorplan every flip-flop is replaced by its scan twin, with its scan
-enable on the core side of the ``scan_en`` pad. After global placement the
-flip-flops are sorted by clock domain (traced from each clock pin back to its
-pad), then in a serpentine over 40 um stripes from south to north, and cut into
-equal chains: six on ``core_clk``, one on ``tdm_bclk``, one on ``ring_clk``. A
-synchronizer's first stage is always followed by its second, so no chain ends
-on it. Each chain starts at its ``scan_in`` pad and ends at its ``scan_out``
-pad, whose tie cell is removed.
+A scan segment is a run of flip-flops on one clock net in which the D net of
+each one after the first is driven by the Q of the one before and has no other
+load, so the run already shifts through its functional path. The FFT delay
+lines (``g_flops.line`` in the butterfly stages of span 2 to 64) are taken as
+segments. Each bit lane of a stage is headed by the stage's store register,
+followed by 1 to 63 line flip-flops, 7,680 in the two lanes.
+
+After the floorplan every flip-flop outside a segment and every segment head
+is replaced by its scan twin, with its scan enable on the core side of the
+``scan_en`` pad. The line flip-flops stay plain. The swap finds the links by
+query on the database and stops if a flip-flop named by ``scan_segment_cells``
+in the flow settings has no link from a flip-flop of its own stage. The 897
+other links (pipeline delays, synchronizers, read registers) keep their scan
+flip-flops.
+
+After global placement the stitcher finds the segments again from each scan
+flip-flop's Q. The scan elements, single flip-flops and segments, are sorted
+by clock domain (traced from each clock pin back to its pad), then in a
+serpentine over 40 um stripes from south to north by the place of their
+heads. Each domain is cut between elements into chains of equal flip-flop
+counts: six on ``core_clk``, one on ``tdm_bclk``, one on ``ring_clk``. The
+six ``core_clk`` chains therefore differ by up to one segment (64
+flip-flops). A synchronizer's first stage is always followed by its second, so
+no chain ends on it. Each chain starts at its ``scan_in`` pad, enters each
+element at the head's scan input and leaves it at the last flip-flop's Q, and
+ends at its ``scan_out`` pad, whose tie cell is removed. The stitcher adds no
+cell, so the links inside a segment stay as synthesized.
+
+The stitcher writes the chains to ``scan_chains.txt`` in the build folder: a
+line ``chain N CLOCK LENGTH`` per chain, then one line per element with its
+flip-flops, head first. The shift simulation (``make scan-sim``) holds the
+stitched netlist to that description flip-flop by flip-flop, then shifts every
+chain end to end.
+
+In shift mode ``scan_en`` opens every clock gate, so the line flip-flops on
+the lane clocks shift with their heads. With ``scan_en`` low the heads take
+their D input and the plain flip-flops are untouched, so the function is that
+of the synthesized netlist. A segment link is a functional path with the same
+hold check in both modes, and placement repair may buffer it like any other
+net.
 
 Routing layers
 --------------

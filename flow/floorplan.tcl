@@ -9,8 +9,9 @@ set_wire_values
 
 # die and core
 set io_offset [expr {$sealring_offset + $bondpad_size}]
-# the core starts on the row grid, which counts from the die origin
-set core_west [expr {$io_offset + $io_length + $core_ring_space}]
+# the core starts on the site and row grids, which count from the die origin
+set ring_edge [expr {$io_offset + $io_length + $io_ring_gap + 2 * $core_ring_width + $core_ring_spacing + $core_ring_offset}]
+set core_west [expr {ceil($ring_edge / $site_width - 1e-6) * $site_width}]
 set core_south [expr {ceil($core_west / $row_pitch) * $row_pitch}]
 set core_width [expr {floor(($die_size - 2 * $core_west) / $site_width + 1e-6) * $site_width}]
 set core_height [expr {floor(($die_size - $core_west - $core_south) / $row_pitch + 1e-6) * $row_pitch}]

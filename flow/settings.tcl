@@ -12,10 +12,14 @@ set func_sdc constraints/func.sdc
 # floorplan
 # die, pad ring and core in um; the core is what the pad ring and the core ring leave, on the site and row grid
 set die_size $::env(DIE_SIZE)
-set sealring_offset 70.0
+# The seal ring that the kit's generator draws ends 36.4 um inside the die edge, and rule Pad.d keeps a pad
+# 7.5 um from it.
+set sealring_offset 44.0
 set bondpad_size 70.0
 set io_length 180.0
-set core_ring_space 40.0
+# The I/O cells' TopMetal1 and TopMetal2 obstructions reach their inner edge, so the core ring keeps rule TM2.b
+# (2 um) from it. pdngen drops a ring side that is nearer.
+set io_ring_gap 2.0
 set site CoreSite
 set site_width 0.48
 set row_pitch 3.78
@@ -44,9 +48,11 @@ set back_to_back_gap 7.56
 set band_weights {band_a 0.3 lane_0 1.0 lane_1 1.0 band_b 0.3}
 
 # power grid
-set core_ring_width 10.0
-set core_ring_spacing 4.0
-set core_ring_offset 6.0
+# ring width from current density, a supply pad's full-load feed at most 76% of the TopMetal1 limit
+set core_ring_width 5.0
+# rule TM2.b
+set core_ring_spacing 2.0
+set core_ring_offset 1.0
 set rail_width 0.44
 set top1_width 4.0
 set top1_pitch 75.6

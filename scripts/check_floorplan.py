@@ -141,6 +141,25 @@ def read_def(path):
     design["nets"] = nets
     design["connections"] = connections
     design["routed_layers"] = routed_layers
+
+    # core ring segments by net: layer, width and the box they cover
+    rings = {}
+    special = section(text, "SPECIALNETS")
+    for entry in special.split(";"):
+        head = re.match(r"\s*- (\S+)", entry)
+        if not head:
+            continue
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE RING \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", entry):
+            half = int(width) / 2
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            grow_x, grow_y = (0, half) if y0 == y1 else (half, 0)
+            rings.setdefault(head.group(1), []).append((layer, int(width) / scale, (
+                (min(x0, x1) - grow_x) / scale, (min(y0, y1) - grow_y) / scale,
+                (max(x0, x1) + grow_x) / scale, (max(y0, y1) + grow_y) / scale)))
+    design["rings"] = rings
     return design
 
 
@@ -314,9 +333,8 @@ def main():
     # scan chains
     connections = design["connections"]
     scan_flops = {name for name, c in cells.items() if c["master"].startswith("sg13g2_sdf")}
-    plain_flops = [name for name, c in cells.items() if re.match(r"sg13g2_(dfrbp|dfbbp)", c["master"])]
-    for name in plain_flops[:5]:
-        faults.append("flip-flop %s is no scan flip-flop" % name)
+    # plain flip-flops are allowed only inside a segment
+    plain_flops = {name for name, c in cells.items() if re.match(r"sg13g2_(dfrbp|dfbbp)", c["master"])}
 
     def driver(net):
         for inst, pin in design["nets"].get(net, []):
@@ -351,7 +369,7 @@ def main():
         return domain_cache[net]
 
     def reach(net, end):
-        """Scan inputs and the scan-out pad that a net reaches, through buffers and inverters."""
+        """Scan inputs, segment D pins and the scan-out pad that a net reaches, through buffers and inverters."""
         found = []
         todo = [(net, 0)]
         visited = set()
@@ -365,6 +383,8 @@ def main():
                     continue
                 master = components[inst]["master"]
                 if pin == "SCD" or (inst == end and pin == "c2p"):
+                    found.append((inst, parity))
+                elif pin == "D" and inst in plain_flops:
                     found.append((inst, parity))
                 elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master):
                     output = "Y" if "_inv_" in master else "X"
@@ -381,7 +401,9 @@ def main():
             continue
         end = port_pad[port_out]
         net = connections[port_pad[port_in]].get("p2c")
+        chain_previous = None
         length = 0
+        segments = 0
         last = None
         reached_end = False
         while net is not None:
@@ -401,6 +423,15 @@ def main():
                 break
             on_chain.add(last)
             length += 1
+            if last in plain_flops:
+                previous = components.get(chain_previous, {}).get("master", "")
+                if not previous.startswith("sg13g2_sdf") and chain_previous not in plain_flops:
+                    faults.append("chain %d: segment flip-flop %s follows no flip-flop" % (chain, last))
+                elif connections[chain_previous].get("CLK") != connections[last].get("CLK"):
+                    faults.append("chain %d: segment flip-flop %s is on another clock net than %s" % (chain, last, chain_previous))
+                if chain_previous not in plain_flops:
+                    segments += 1
+            chain_previous = last
             flop_domain = domain(connections[last]["CLK"])
             if flop_domain != clock:
                 faults.append("chain %d (%s) holds %s on %s" % (chain, clock, last, flop_domain))
@@ -409,10 +440,39 @@ def main():
             faults.append("chain %d does not reach %s" % (chain, port_out))
         if last is not None and STAGE_PATTERN.search(last.replace("\\", "")):
             faults.append("chain %d ends on the synchronizer stage %s" % (chain, last))
-        notes.append("chain %d (%s): %d flip-flops" % (chain, clock, length))
-    missing = scan_flops - on_chain
+        notes.append("chain %d (%s): %d flip-flops, %d segments" % (chain, clock, length, segments))
+    missing = (scan_flops | plain_flops) - on_chain
     if missing:
-        faults.append("%d scan flip-flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+        faults.append("%d flip-flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+
+    # core ring: both nets on all four sides, at their width and clear of the I/O cells
+    io_edge = float(tcl_value(settings, "sealring_offset")) + float(tcl_value(settings, "bondpad_size")) \
+        + float(tcl_value(settings, "io_length"))
+    io_gap = float(tcl_value(settings, "io_ring_gap"))
+    ring_width = float(tcl_value(settings, "core_ring_width"))
+    inner = (die[0] + io_edge, die[1] + io_edge, die[2] - io_edge, die[3] - io_edge)
+    for net in ("VDD", "VSS"):
+        segments = design["rings"].get(net, [])
+        if not segments:
+            faults.append("net %s has no core ring" % net)
+            continue
+        for layer, width, (x0, y0, x1, y1) in segments:
+            if abs(width - ring_width) > 1e-3:
+                faults.append("%s ring on %s is %.2f um wide, the settings ask for %.2f" % (net, layer, width, ring_width))
+            if (x0 < inner[0] + io_gap - 1e-3 or y0 < inner[1] + io_gap - 1e-3
+                    or x1 > inner[2] - io_gap + 1e-3 or y1 > inner[3] - io_gap + 1e-3):
+                faults.append("%s ring on %s lies within %.2f um of the I/O cells" % (net, layer, io_gap))
+        sides = {
+            "south": [s for s in segments if s[2][2] - s[2][0] > s[2][3] - s[2][1] and s[2][3] <= core[1] + 1e-3],
+            "north": [s for s in segments if s[2][2] - s[2][0] > s[2][3] - s[2][1] and s[2][1] >= core[3] - 1e-3],
+            "west": [s for s in segments if s[2][3] - s[2][1] > s[2][2] - s[2][0] and s[2][2] <= core[0] + 1e-3],
+            "east": [s for s in segments if s[2][3] - s[2][1] > s[2][2] - s[2][0] and s[2][0] >= core[2] - 1e-3],
+        }
+        for side, found in sides.items():
+            along = 0 if side in ("south", "north") else 1
+            span = core[along + 2] - core[along]
+            if not any(s[2][along + 2] - s[2][along] >= span for s in found):
+                faults.append("%s ring has no segment along the whole %s side of the core" % (net, side))
 
     # routing layers
     for name in ("signal_layers", "clock_layers"):

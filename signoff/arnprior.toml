@@ -83,7 +83,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops are swapped for scan flip-flops and stitched into eight chains after placement; scan_en and test_mode are low in operation"
+reason = "flip-flops are swapped for scan flip-flops, except inside the FFT delay lines, which shift through their own functional path behind a scan flip-flop at each head, and stitched into eight chains after placement; scan_en and test_mode are low in operation"
 
 [[crossing]]
 scheme = "reset"
