@@ -111,3 +111,4 @@ include verify.mk
 include power.mk
 include flow/back_end.mk
 include tools/equiv.mk
+include flow/views.mk
