@@ -8,6 +8,7 @@ module arnprior_tb;
   localparam int MAX_HOPS = 256;
   localparam int HOP_FRAMES = 160;
   localparam int LATENCY_BOUND = 15360;
+  localparam int RING_DROPS_CARRY = 8192;
   localparam logic [31:0] CHIP_ID = 32'h41525031;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -97,6 +98,7 @@ module arnprior_tb;
   real ring_period = 6.5104;
   bit clocks_on = 1'b0;
   bit core_hold = 1'b0;
+  bit ring_hold = 1'b0;
 
   initial begin
     wait (clocks_on);
@@ -131,6 +133,8 @@ module arnprior_tb;
       #(ring_period / 2.0);
       ring_clk = 1'b0;
       #(ring_period / 2.0);
+      while (ring_hold)
+        #(ring_period);
     end
   end
 
@@ -929,10 +933,19 @@ module arnprior_tb;
       @(posedge ring_clk);
     ring_write(REG_SCORE_MIN, 32'h00000055);
     check_register(REG_ID, 32'd0, "ID while the core is in reset");
+    check_register(REG_RING_DROPS, 32'd2, "RING_DROPS after two accesses in core reset");
+
+    // refused writes up to the carry into bit 13
+    allow_core_cycles(3.0e5 + real'(RING_DROPS_CARRY) * 66.0 * ring_period / core_period);
+    for (int i = 2; i < RING_DROPS_CARRY - 1; i++)
+      ring_write(REG_SCORE_MIN, 32'h00000055);
+    check_register(REG_RING_DROPS, RING_DROPS_CARRY - 1, "RING_DROPS one access before its carry into bit 13");
+    ring_write(REG_SCORE_MIN, 32'h00000055);
+    check_register(REG_RING_DROPS, RING_DROPS_CARRY, "RING_DROPS after its carry into bit 13");
     ring_flush();
     core_hold = 1'b0;
     wait_core(20);
-    check_register(REG_RING_DROPS, 32'd2, "RING_DROPS after two accesses in core reset");
+    check_register(REG_RING_DROPS, RING_DROPS_CARRY, "RING_DROPS after the core leaves reset");
     rise_check = 1'b1;
 
     // reset values
@@ -965,7 +978,7 @@ module arnprior_tb;
     check_register(REG_DROP_COUNT, 32'd0, "DROP_COUNT after a write");
     check_register(REG_SYNC_ERRORS, 32'd0, "SYNC_ERRORS after a write");
     check_register(REG_SEPARATION, 32'd0, "SEPARATION after a write");
-    check_register(REG_RING_DROPS, 32'd2, "RING_DROPS after a write");
+    check_register(REG_RING_DROPS, RING_DROPS_CARRY, "RING_DROPS after a write");
     check_register(REG_REPORT0_W0, 32'd0, "REPORT0_W0 after a write");
     foreach (reserved_reads[i])
       check_register(reserved_reads[i], 32'd0, "reserved address");
@@ -1040,7 +1053,7 @@ module arnprior_tb;
     chip_reset();
     wait_ring_idle(100);
     expect_mode = EXPECT_GATED;
-    play(2, 0, (offsets + 1) * HOP_FRAMES);
+    play(2, 0, (offsets + 2) * HOP_FRAMES);
 
     // hop 1: learn when report_ready rises after a hop end, and when it falls after a read starts
     wait_frames(HOP_FRAMES - 1);
@@ -1110,6 +1123,29 @@ module arnprior_tb;
     final_checks(offsets + 1);
     if (old_count == 0 || new_count == 0)
       fail($sformatf("the sweep did not straddle the report write (%0d old, %0d new)", old_count, new_count));
+
+    // With test_mode high, rst_n resets every domain directly. A reset pulse while ring_clk is stopped
+    // and a report is unread must leave report_ready low from the release on, with no stale pulse.
+    reader_on = 1'b0;
+    rise_check = 1'b0;
+    wait (report_ready === 1'b1);
+    @(negedge ring_clk);
+    ring_hold = 1'b1;
+    test_mode = 1'b1;
+    wait_core(8);
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    wait_core(8);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    wait_core(8);
+    ring_hold = 1'b0;
+    repeat (8) begin
+      @(negedge ring_clk);
+      if (report_ready !== 1'b0)
+        fail($sformatf("report_ready is %b after a reset in test mode with ring_clk stopped", report_ready));
+    end
+    test_mode = 1'b0;
   endtask
 
   // gate-level runs fill every variable at random, so the bench clears its own state first
