@@ -30,7 +30,8 @@ if {[dict size $root_gates] != 5} {
 
 # clock tree
 # IHP's Liberty limits fanout to 8, clock nets included, so no cluster may hold more.
-clock_tree_synthesis -sink_clustering_size 8 {*}[layout_options clock_tree_synthesis]
+clock_tree_synthesis -sink_clustering_size 8 -root_buf $clock_tree_root_buffer -buf_list $clock_tree_buffers \
+  -distance_between_buffers $clock_tree_buffer_distance {*}[layout_options clock_tree_synthesis]
 
 dict for {name location} $root_gates {
   if {[[$block findInst $name] getLocation] ne $location} {

@@ -136,6 +136,11 @@ set place_regions {
 # clock tree
 # The skew bound keeps each SRAM and its read registers on one leaf level.
 set clock_tree_skew 0.2
+# The trunks leave band A round the east end of rows 1 and 2 and reach the far bands after about 3 mm, so
+# repeaters may stand up to 1,500 um apart. At the default spacing the tree took 16 levels and 2.5 ns.
+set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_root_buffer sg13g2_buf_16
+set clock_tree_buffer_distance 1500
 
 # routing layers
 # Clock trunks run on Metal4 and Metal5 from the clock tree on, because their resistance is a third of Metal2's.

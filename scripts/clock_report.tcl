@@ -41,7 +41,16 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
 } elseif {[design_is_routed]} {
   set spef [file rootname $report].spef
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $spef
+  # A pad's port net joins the bond pad to the pad cell by abutment and has no wire. The extractor still puts
+  # about 1.5 pF of pin shapes on it, which the pad cell's Liberty pin capacitance already covers, so only
+  # nets with wires are written and the port nets keep their pin loads.
+  set wired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend wired [$net getName]
+    }
+  }
+  write_spef -nets $wired $spef
   read_spef $spef
   set wires "extracted routed wires"
 } elseif {![catch {estimate_parasitics -global_routing}]} {
@@ -153,6 +162,8 @@ foreach inst [$block getInsts] {
     set worst ""
     foreach pin $registers {
       set instance [get_cells -of_objects $pin]
+      # antenna diodes load the read nets and have no output
+      if {[llength [get_pins -quiet -of_objects $instance -filter "direction == output"]] == 0} continue
       set register_clock [get_pins -quiet [get_full_name $instance]/CLK]
       set value [expr {$register_clock eq "" ? "" : [arrival $register_clock]}]
       if {$value eq ""} {
