@@ -77,6 +77,8 @@ def reference_from_rtl(design, libraries, work, args):
         command += ['--lib', os.path.join(work, lib)]
     for port in args.remove_port:
         command += ['--remove-port', port]
+    for define in design.get('defines') or []:
+        command += ['-D', define]
     with open(os.path.join(work, 'reference.log'), 'w') as log:
         if subprocess.run(command + sources, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             sys.exit(f'reference not written, see {work}/reference.log')

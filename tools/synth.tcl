@@ -26,7 +26,8 @@ set_design_rules -same_polarity
 # units stay as modules so that area can be counted per unit
 set_keep_hierarchy $::env(SYNTH_KEEP)
 
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+# the revision comes in as the default of the top's TALKERS parameter
+read_rtl -top $::env(SYNTH_TOP) -define ARNPRIOR_TALKERS=$::env(SYNTH_TALKERS) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # the pads drive and receive every port, and a pad whose core side is unread until scan is stitched stays

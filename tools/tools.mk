@@ -34,7 +34,7 @@ SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_sdf* sg13g2_
 define run_synthesis
 	mkdir -p $(4)
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_KEEP='$(5)' \
-	SYNTH_THREADS='$(THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_LIBS='$(SLOW_LIBS)' \
+	SYNTH_THREADS='$(THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_TALKERS='$(TALKERS)' SYNTH_LIBS='$(SLOW_LIBS)' \
 	TECH_LEF='$(TECH_LEF)' CELL_LEF='$(CELL_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	$(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -40 $(4)/synth.log; exit 1; }
 endef
