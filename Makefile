@@ -2,7 +2,11 @@ include tools/tools.mk
 
 BUILD ?= build/flow
 TOP := arnprior
-DESIGN := designs/arnprior.json
+
+# revision: 1 talker for the base, 2 for the final revision, which is built into its own folder
+TALKERS ?= 1
+DESIGN := $(if $(filter 2,$(TALKERS)),designs/arnprior_dual.json,designs/arnprior.json)
+SIGNOFF_CONFIG := $(if $(filter 2,$(TALKERS)),signoff/arnprior_dual.toml,signoff/arnprior.toml)
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 SYNTH_UNITS ?= arnprior_core tdm_receiver sample_writer frame_buffer snapshot sequencer transform lane grid grid_half tracker register_file ring_node
@@ -14,7 +18,7 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_SETTINGS := flow/settings.tcl flow/macros.tcl $(LAYOUT_HOOKS)
 
-export BUILD DIE_SIZE THREADS PLATFORM KIT TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS SLOW_LIBS
+export BUILD DIE_SIZE TALKERS THREADS PLATFORM KIT TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS SLOW_LIBS
 export NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth floorplan place flow picture check-floorplan early ci clean-flow FORCE
@@ -31,7 +35,7 @@ define stamp
 endef
 
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_UNITS) $(SYNTH_EFFORT) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_UNITS) $(SYNTH_EFFORT) $(THREADS) $(TALKERS))
 
 $(BUILD)/stamps/%: FORCE
 	$(call stamp,flow/$*.tcl $(FLOW_SETTINGS) $(FUNC_SDC) tools/tools.mk,$(THREADS) $(DIE_SIZE))
@@ -76,7 +80,7 @@ check-floorplan: $(BUILD)/6_detail_place.odb
 	  --lef $(TECH_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) --cell-lef $(CELL_LEF) --report $(BUILD)/reports/floorplan_check.txt
 
 early: $(BUILD)/6_detail_place.odb
-	signoff run signoff/arnprior.toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 SIGNOFF_OUT ?= build/signoff
 UNIT_TESTS := fft512 transform grid tracker front ring

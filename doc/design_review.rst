@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 plan now carries (or why there is none) and the test or run that covers it.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S4 from a
-second one. Whether a test has passed is recorded in the testbench and run
+second one, and rows D1 to D12 from the review of the final revision's plan. Whether a test has passed is recorded in the testbench and run
 records, not here.
 
 First review
@@ -166,3 +166,112 @@ Second review
      - At the first synthesis the largest ``LANES`` whose 61% die fits 7 mm2
        is chosen first, and the latency bound for that lane count applies.
      - first-synthesis area table in runs/
+
+Final revision
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan's 0.074 mm2 with the base's buffering (x1.040) places the
+       final revision at 66.0% of the base core, and 8% more logic at
+       68.7%, over the floorplan check's 66% placed limit, while the
+       requirement's 66% is on the scan-inserted basis.
+     - blocks a target
+     - Utilization of the final revision is derived from the base core on
+       the requirement's basis (63.8% with the measured 0.085 mm2), with the
+       placed figure beside it (66.4%). The check's placed limit for the
+       final revision is 69%.
+     - floorplan chapter, Utilization; floorplan check on the final layout
+   * - D2
+     - The Size table's area column does not follow from its own unit areas
+       (0.081 mm2, not 0.074, when cells include registers).
+     - wrong estimate
+     - The table now gives the figures measured at synthesis by unit: 731
+       registers, 5,074 cells, 0.075 mm2 of cells and 0.085 mm2
+       scan-inserted.
+     - synthesis of both revisions from one tree
+   * - D3
+     - At S = 1 to 3 every fine point of ``c1`` is far, so one talker at
+       azimuth 5 starts two tracks (p4 and p5) that follow it for good.
+     - wrong result
+     - A point within three points of a near candidate stays near. The
+       smallest useful S is 8, and below it a talker's skirt can still be
+       far, as stated.
+     - model test ``test_two_candidate_search`` (S = 1, 3, 4, 5 on one
+       talker); grid unit test cases ``peak`` at S = 1 and 4
+   * - D4
+     - A ``c1`` at azimuth 0 of row 1 scores azimuths 61 to 63 of row 0 as
+       far, so S = 61 finds a second point from p64 but not from p0.
+     - wrong result
+     - Fixed by the rule of D3: those points are within reach of ``c1``.
+     - model test ``test_two_candidate_search`` (S = 61 and 63 from p0
+       and p64); grid unit test ``row_start`` at S = 61
+   * - D5
+     - Talkers who take turns share track 0, which jumps on every turn, and
+       track 1 never starts.
+     - wrong result
+     - A single valid candidate beyond ``jump_dist`` of the only valid
+       track starts the free track. With S = 0 the assignment stays direct.
+     - model tests ``test_talkers_who_take_turns_keep_their_tracks``,
+       ``test_a_talker_who_moves_far_starts_the_free_track``; bench run
+       ``dual_alternate``
+   * - D6
+     - Track 0 given a second point below ``SCORE_MIN`` while the hop's best
+       score passes: its report's ``detect`` is undefined.
+     - ambiguous spec
+     - ``detect`` in each report is the detection of that track's own
+       tracker: processed, point exists, score at least ``SCORE_MIN``.
+     - tracker unit test, two-track part; bench run ``dual_alternate``
+   * - D7
+     - A ``SCORE_MIN`` write between the assignment stage and the update
+       gives validity and detection on different values, and a
+       ``SEPARATION`` write near ``grid_start`` has no stated outcome.
+     - ambiguous spec
+     - ``SEPARATION``, ``SCORE_MIN`` and ``jump_dist`` are sampled together
+       at ``grid_start`` and passed to the assignment and both trackers. A
+       write within the crossing's 2 to 3 cycles of ``grid_start`` applies
+       to that hop or the next (order free).
+     - tracker unit test, two-track part (settings rewritten after
+       ``grid_start``)
+   * - D8
+     - With S set back from 16 to 0, a point near track 1 goes to track 1,
+       so ``REPORT0`` differs from the base for up to four hops.
+     - wrong claim
+     - With S = 0 the assignment is always direct, and the claim is
+       limited to S held at 0 since ``rst_n`` or soft reset.
+     - model test ``test_assignment_rules``; bench base runs on the final
+       revision
+   * - D9
+     - "Far when the distance is at least S" makes every point far at S = 0.
+     - wording
+     - Far requires S > 0.
+     - model test ``test_separation_zero_is_the_base_search``
+   * - D10
+     - ``c2``'s range from a ``c1`` at azimuth 60 was not rounded to a
+       multiple of 4, "eight words after" should be seven, and the single
+       write of both reports was only implied.
+     - wording
+     - Corrected in the specification and interface chapters.
+     - bench run ``report_race`` on the final revision
+   * - D11
+     - A talker who crosses a quieter one swaps tracks without a ``jump``.
+     - undocumented behaviour
+     - Documented: talkers closer than S give one candidate, and crossing
+       talkers can leave on exchanged tracks. No rule on the grid's
+       azimuths can separate them.
+     - model test ``test_crossing_talkers_can_exchange_tracks``
+   * - D12
+     - The die is 2,920 um square, 8.53 mm2, against 7 mm2, and the final
+       revision keeps that outline.
+     - blocks a target (base)
+     - Handled with the base die, and listed in pending while it exceeds
+       7 mm2.
+     - base floorplan and die runs

@@ -149,13 +149,16 @@ address  name                  access  reset         contents
 0x09     ``OVERRUN_COUNT``     RO      0             [15:0] skipped hops, saturating
 0x0A     ``DROP_COUNT``        RO      0             [15:0] TDM frames dropped, saturating
 0x0B     ``SYNC_ERRORS``       RO      0             [7:0] TDM frame-sync errors, saturating
-0x0C     ``SEPARATION``        RO      0             reserved for the second talker
+0x0C     ``SEPARATION``        RW      0             [5:0] smallest azimuth distance of the second
+                                                     candidate, 0 turns it off, 8 or more is useful;
+                                                     in the base revision it reads 0 and ignores writes
 0x0D     ``RING_DROPS``        RO      0             [15:0] ring accesses dropped, saturating
 0x10     ``REPORT0_W0``        RO      0             report word 0; a read latches the whole report
 0x11     ``REPORT0_W1``        RO      0             report word 1, from the latch
 0x12     ``REPORT0_W2``        RO      0             report word 2, from the latch
 0x13     ``REPORT0_W3``        RO      0             report word 3, from the latch
-0x14-17  ``REPORT1_W0-W3``     RO      0             reserved for the second talker
+0x14-17  ``REPORT1_W0-W3``     RO      0             second report, from the latch; reserved in the
+                                                     base revision
 =======  ====================  ======  ============  ================================================
 
 ``soft_reset`` holds the sequencer, the lanes, the grid engine, the tracker and
@@ -210,6 +213,52 @@ flag  name             set when
 6     ``skipped``      a hop was skipped since the previous report
 7     ``lost``         the track was dropped at this hop
 ====  ===============  ===========================================================
+
+Second report
+~~~~~~~~~~~~~
+
+In the final revision the report register holds one report for each track.
+``REPORT0`` describes track 0 in the format above, and ``REPORT1`` track 1 in
+the format below. In both, word 1 bits [29:20] and word 2 hold the refined
+point and score assigned to the track instead of the best point of the hop.
+They are zero when the hop was gated or when the track was assigned a second
+refined point that does not exist. How the two refined points are found and
+assigned is given in the Final revision section of the Specification chapter.
+
+====  =========  ==============================================================
+word  bits       contents
+====  =========  ==============================================================
+0     [31:24]    flags of track 1, with ``processed`` and ``skipped`` as in
+                 ``REPORT0``
+0     [15:0]     hop number
+1     [9:0]      track 1 point
+1     [19:10]    track 1 azimuth in sixteenths of an azimuth step
+1     [29:20]    refined point assigned to track 1
+2     [31:0]     its score, sign-extended from 24 bits
+3     [0]        ``exchanged``: track 0 was given the second refined point
+3     [1]        ``found``: a second refined point exists
+====  =========  ==============================================================
+
+Other bits are zero. Both reports are written in the same cycle, which sets
+the unread flag once. A read of ``REPORT0_W0`` copies both reports into the
+read latch and clears the unread flag. The other seven words are read from
+the latch, so all eight belong to the hop of the last ``REPORT0_W0`` read,
+even when a new report is written while they are read. A read of ``REPORT1``
+before any read of ``REPORT0_W0`` returns zero. The eight reads take 512
+``ring_clk`` cycles (51.2 us at 10 MHz).
+
+In each report of the final revision, ``detect`` is set when the hop was
+processed, the refined point assigned to that track exists, and its score is
+at least ``SCORE_MIN`` as sampled for the hop. It is the detection that the
+track's own tracker saw, so ``REPORT0`` can show no detection while
+``REPORT1`` does.
+
+While ``SEPARATION`` has stayed 0 since ``rst_n`` or soft reset, the final
+revision writes the base's report into ``REPORT0``, and ``REPORT1`` shows a
+track that never starts. When ``SEPARATION`` is set back to 0 with track 1
+valid, track 0 takes every point from the next processed hop on and track 1
+is lost after ``hold_hops`` + 1 hops, but track 0 keeps the state that the
+two-track hops gave it.
 
 Point numbering
 ---------------
@@ -266,7 +315,17 @@ delay table                  A grid read wins. A ring write waits in a holding r
                              read on that macro. A second ring write cannot arrive within
                              128 ring cycles.
 report register and latch    A new report and a read of word 0 in one cycle: the latch takes
-                             the old report, and the flag stays set for the new one.
+                             the old report (both old reports in the final revision), and the
+                             flag stays set for the new one.
+hop settings and a grid      In the final revision ``SEPARATION``, ``SCORE_MIN`` and
+pass                         ``jump_dist`` are sampled together at ``grid_start``, and the
+                             hop's assignment and both trackers use the sampled values. A
+                             write applies from the next processed hop whose ``grid_start``
+                             follows it. The ring crossing places a write only to within 2
+                             to 3 ``core_clk`` cycles, so for a write that completes that
+                             close to ``grid_start`` the order is free: it applies to that
+                             hop or to the next. The base reads ``SCORE_MIN`` and
+                             ``TRACK_PARAMS`` at the tracker update.
 soft reset and a hop         The hop in flight is abandoned without a report. The tracker,
 in flight                    hop number and sample count restart.
 hop end during a frame       The hop is skipped and counted, as under Hops.

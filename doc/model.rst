@@ -11,10 +11,13 @@ file                      contents
 ========================  ==========================================================
 ``kernels.py``            window, FFT, cross-spectrum, unit magnitude, GCC words,
                           interpolation and the score of one point
-``search.py``             coarse and fine passes of the grid engine, best point
-``tracker.py``            the tracker of the Interface chapter, ``TRACK_PARAMS``
+``search.py``             coarse and fine passes of the grid engine, best point,
+                          and the two refined points of the final revision
+``tracker.py``            the tracker of the Interface chapter, ``TRACK_PARAMS``,
+                          the track assignment and the two trackers
 ``arnprior_model.py``     hops, energy decision, snapshot, GCC store, report packing
 ``test_model.py``         tests of the model against numpy and against hand values
+``test_dual.py``          tests of the final revision's search, assignment and reports
 ========================  ==========================================================
 
 Operation
@@ -25,6 +28,9 @@ and the configuration given. ``run(frames)`` takes the frames in arrival order
 (eight 12-bit samples each) and returns one ``Hop`` for every complete hop of
 160 frames. A hop carries its energies, its decision, the best point and score
 of the grid search, the tracker's flags and state, and the four report words.
+With ``talkers=2`` and a ``separation`` the model is the final revision: a hop
+then also carries the two refined points, whether they were exchanged, and
+the four words of the second report.
 
 For each hop the model forms the eight energies and compares the largest with
 ``ENERGY_THRESHOLD``. Hops numbered below ``threshold_hop`` use the reset value
@@ -38,8 +44,9 @@ score.
 
 The model does not cover timing. It assumes that every hop finishes before the
 next one ends, so no hop is skipped and the ``skipped`` flag is never set. Soft
-reset, the ring, frame-sync errors, dropped frames and the second talker are
-not modelled.
+reset, the ring, frame-sync errors and dropped frames are not modelled, and
+the configuration, ``SEPARATION`` included, stays the same for the whole
+case.
 
 Running
 -------
@@ -70,21 +77,28 @@ earliest microphone, at 343 m/s and 16 kHz, rounded to eighths and offset by
 60 eighths. About a quarter of the points have the same delays as the point
 one range further out, and the lower number then wins.
 
-=============  ====  ==========  ============================================================
-case           hops  TDM rate    exercises
-=============  ====  ==========  ============================================================
-``sustained``  6     core        a static talker at point 340, every hop processed, track
-                                 started and smoothed, latency and idle power
-``workload``   2     4.096 MHz   threshold hop 2: hop 1 gated while the delay table loads,
-                                 hop 2 processed on a frame that is 320 samples long
-``limits``     5     core        hop 2 exactly at ``ENERGY_THRESHOLD`` (processed), hop 3 one
-                                 below (gated), a negative ``SCORE_MIN``, two table points
-                                 with pair lags of +-127, +-128, +-129 and +-255 eighths that
-                                 win in turn, and a jump between them
-``tracking``   6     core        a talker that moves and pauses with ``TRACK_PARAMS``
-                                 0x00011204: new, smoothed, held on a far detection, jump,
-                                 held on a gated hop, lost
-=============  ====  ==========  ============================================================
+==================  ====  ==========  ============================================================
+case                hops  TDM rate    exercises
+==================  ====  ==========  ============================================================
+``sustained``       6     core        a static talker at point 340, every hop processed, track
+                                      started and smoothed, latency and idle power
+``workload``        2     4.096 MHz   threshold hop 2: hop 1 gated while the delay table loads,
+                                      hop 2 processed on a frame that is 320 samples long
+``limits``          5     core        hop 2 exactly at ``ENERGY_THRESHOLD`` (processed), hop 3 one
+                                      below (gated), a negative ``SCORE_MIN``, two table points
+                                      with pair lags of +-127, +-128, +-129 and +-255 eighths that
+                                      win in turn, and a jump between them
+``tracking``        6     core        a talker that moves and pauses with ``TRACK_PARAMS``
+                                      0x00011204: new, smoothed, held on a far detection, jump,
+                                      held on a gated hop, lost
+``dual_alternate``  10    core        final revision, ``SEPARATION`` 12: talkers at points 332
+                                      and 552 take turns of three hops, so track 1 starts while
+                                      track 0 is held, then talk together with the louder one
+                                      alternating every hop, and neither track jumps
+``dual_close``      6     core        final revision, ``SEPARATION`` 16: talkers at points 340 and
+                                      538, six azimuth steps apart, merge into one near peak, so
+                                      track 1 never starts although a far point is found
+==================  ====  ==========  ============================================================
 
 In ``limits`` the talker sits on point 1000 (delays 255, 128, 127, 126, 0,
 255, 64 and 192) and then on point 972, which has the delays of 1000

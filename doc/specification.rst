@@ -198,17 +198,19 @@ cycles. The halves' sums are added once a point. The coarse pass covers points
 and within 0 to 1023) for each of the four best coarse points ``c`` in rank
 order.
 
-=============================================  ===========  ===========
-phase (core_clk cycles)                        LANES = 2    LANES = 1
-=============================================  ===========  ===========
-frame crossing, energy decision, snapshot      290          290
-forward transforms, with pipeline fill         2,650        4,700
-28 pairs, with pipeline fill                   7,870        15,040
-grid coarse and fine passes                    2,000        2,000
-tracker, report, ``report_ready``              60           60
-total                                          about 12,870 about 22,090
-bound                                          15,360       24,576
-=============================================  ===========  ===========
+=============================================  ============  ============
+phase (core_clk cycles)                        LANES = 2     LANES = 1
+=============================================  ============  ============
+frame crossing, energy decision, snapshot      290           290
+forward transforms, with pipeline fill         2,650         4,700
+28 pairs, with pipeline fill                   7,870         15,040
+grid coarse and fine passes                    2,000         2,000
+``c2`` and fifth candidate (final revision)    60            60
+tracker, report, ``report_ready``              60            60
+total                                          about 12,870  about 22,090
+total, final revision                          about 12,930  about 22,150
+bound                                          15,360        24,576
+=============================================  ============  ============
 
 At 4.096 MHz the end of slot 7 adds up to about 750 cycles before the frame
 crosses, which both bounds hold.
@@ -242,21 +244,227 @@ module                 function
 Final revision
 --------------
 
-The final revision keeps the two best coarse candidates at least
-``SEPARATION`` points apart, refines both in the fine pass and runs a second
-track, with about 8% more logic and no new memory or pins. Outline, pads,
-macro placement, power grid and the report bound stay as they are. The base is
-built for it: the tracker is one module instantiated ``TALKERS`` times, and the
-register map reserves ``SEPARATION`` and the second report.
+The final revision (``TALKERS = 2``) follows two talkers. Beside the best
+coarse point, the coarse pass keeps the best coarse point that lies at least
+``SEPARATION`` azimuth steps away from it. The fine pass refines the
+neighbourhoods of both, the two refined points are assigned to two tracks, and
+a second report carries the second track. No memory and no pin is added, and
+the outline, pads, macro placement, power grid and report bound are those of
+the base. ``SEPARATION`` and the second report are in the Interface chapter.
 
-Two trackers fed by score rank would exchange talkers whenever the loudness
-order changes. The two refined points are therefore assigned to the tracks
-before the trackers see them: the assignment, direct or exchanged, with the
-smaller sum of azimuth distances to the valid tracks wins, and a tie keeps the
-direct one. A track that is not valid counts as distance zero. With one valid
-candidate, it goes to the nearer valid track, or to track 0 if neither is
-valid. The final revision's bench adds a case with two talkers whose loudness
-order alternates from hop to hop, in which neither track may jump.
+Separation
+~~~~~~~~~~
+
+The distance between two points is their azimuth distance ``|a1 - a2|``, with
+``a = p[5:0]``, whatever their elevation and range. The azimuth index is a
+line from 0 to 63 without wrap-around, as in the tracker's jump distance, so
+azimuths 0 and 63 are 63 steps apart. Elevation and range are left out
+because the grid resolves them poorly (about a quarter of the points share
+their delays with the next range out). A distance in point numbers, or in all
+three indices, would let the second candidate be the first talker at another
+range or elevation.
+
+With ``S`` the value of ``SEPARATION`` and ``c1`` the best coarse point, a
+point is *apart* when ``S > 0`` and its distance to ``c1`` is at least ``S``.
+With ``S = 0``, the reset value, no point is apart and the second track is
+off. A coarse candidate is *near* when it is not apart, so ``c1`` is always
+near. A scored point is *far* when it is apart and lies more than three
+points from every near candidate, and *near* otherwise. A point within reach
+of a near candidate therefore stays near whatever its own azimuth, and this
+includes the neighbours of a ``c1`` at azimuth 0 in the previous row (azimuths
+61 to 63). A far point is always a far candidate or a fine point of one.
+
+Coarse points lie on azimuths ``4k``, so coarse candidates are 4 to 60 steps
+apart and an ``S`` above 60 finds no far point. The smallest useful ``S`` is
+8. Below it the skirt of one talker's peak can be far: a talker at azimuth 5
+with ``c1`` at azimuth 4 gives a far point at azimuth 8 for any ``S`` up to
+4, and the second track then follows the same talker. Values from 1 to 7 are
+accepted and behave by the same rules.
+
+Coarse pass
+~~~~~~~~~~~
+
+The coarse pass scores the base's 256 points in the base's order and ranks
+its four best points as the base does. The grid engine also keeps, for each of
+the 16 coarse azimuths ``4k``, the best coarse point of that azimuth over all
+elevations and ranges. A later point replaces an entry only with a higher
+score, so ties keep the lower point. After the pass the 16 entries are
+scanned once, one a cycle, and ``c2`` is the best entry that is apart from
+``c1``, ties to the lower point. It is therefore the best coarse point at
+least ``S`` from ``c1``. There is no ``c2`` when ``S = 0`` or when ``S``
+exceeds the distance from ``c1`` to both azimuth 0 and azimuth 60. A ``c1``
+at azimuth 0 finds ``c2`` at azimuths from ``S`` rounded up to a multiple of
+4 to 60, and a ``c1`` at azimuth 60 from 0 to ``60 - S`` rounded down to a
+multiple of 4.
+
+Ties follow the rank rule under Arithmetic. A far point that scores exactly
+as high as ``c1`` has the higher number, so it becomes ``c2``. The scan runs
+also when ``S = 0``.
+
+Fine pass
+~~~~~~~~~
+
+The candidates are the base's four best coarse points in rank order,
+followed by ``c2`` when none of the four is apart. When any of the four is
+apart, ``c2`` is among them. Each candidate ``c`` is refined exactly as in the
+base, over ``c - 3`` to ``c + 3`` without ``c`` and within 0 to 1023.
+
+The *first refined point* is the best near point and the *second refined
+point* the best far point over all scored points, candidates and fine points,
+each with ties to the lower point. The first refined point always exists,
+because ``c1`` is near. The second exists (it is *found*) when any scored
+point is far. The two are different points, and the second is at least ``S``
+steps from ``c1``.
+
+With ``S = 0`` the candidates, fine points and first refined point are those
+of the base, so the first refined point is the base's best point. The fine
+pass scores at most 30 points (210 cycles) where the base scores 24
+(168 cycles). With the 17 cycles of the entry scan the grid row of the
+schedule grows by at most 59 cycles.
+
+Track assignment
+~~~~~~~~~~~~~~~~
+
+``SCORE_MIN``, ``SEPARATION`` and ``jump_dist`` are sampled together at
+``grid_start``, and the assignment and both trackers use the sampled values
+for the hop. A refined point is a *valid candidate* when the hop was
+processed, the point exists and its score is at least the sampled
+``SCORE_MIN`` (signed). The distance from a candidate at azimuth ``a`` to a
+track is ``|a - (az_f >> 4)|``, on the track's state before the hop. The
+*direct* assignment gives the first refined point to track 0 and the second
+to track 1, and the *exchanged* one gives them the other way round. The cost
+of an assignment is the sum of its two candidate-to-track distances, in which
+a track that is not valid counts zero. With ``S = 0`` the assignment is
+always direct. Otherwise:
+
+================  ==============================================================
+valid candidates  assignment
+================  ==============================================================
+both              exchanged when its cost is smaller than the direct one's,
+                  otherwise direct
+one               with both tracks valid, to the nearer track (track 0 at equal
+                  distance). With one track valid, to that track when the
+                  candidate is within ``jump_dist`` of it, else to the free
+                  track. With no track valid, to track 0. The other track gets
+                  the other refined point
+none              direct
+================  ==============================================================
+
+Talkers who take turns therefore keep one track each. While A talks alone,
+track 0 follows A. When B talks alone beyond ``jump_dist``, B starts track 1
+and track 0 is held without detection, and it is lost only if A stays silent
+for more than ``hold_hops`` hops. A single talker who moves beyond
+``jump_dist`` with one track valid starts the other track in the same way,
+so the report shows ``new`` on one track and later ``lost`` on the other
+instead of ``jump``. With both tracks valid a single candidate joins the
+nearer track and jumps after ``jump_hops`` as in the base. When the loudness
+order of two talkers changes, the exchanged assignment costs about zero, so
+both tracks keep their talkers.
+
+Two talkers closer than ``S`` give one candidate, because the quieter one is
+near. When a moving talker crosses a quieter one, the quieter talker's track
+misses while the two are unresolved and can be lost. The moving talker can
+then take either track, so the two talkers can leave the crossing on
+exchanged tracks. No rule on the grid's azimuths can separate two talkers
+closer than ``S``.
+
+Trackers
+~~~~~~~~
+
+The two trackers are instances of the base tracker, on ``clk_grid[0]``, with
+the same ``TRACK_PARAMS`` (``jump_dist`` as sampled), and both are reset by
+soft reset. Each updates with the refined point assigned to it, by the rules
+under Tracker in the Interface chapter. A tracker sees a detection exactly
+when its point is a valid candidate. A refined point that does not exist
+reaches its tracker with ``processed`` low, and one below ``SCORE_MIN`` as a
+hop without detection. A gated hop updates both trackers without a candidate.
+
+The assignment is registered before the trackers. The refined points and the
+track states stay still from ``grid_done`` to the update, so the register
+takes them in the cycle of ``grid_done`` (or of the gated hop's decision) and
+the update keeps the base's cycle.
+
+Reports and registers
+~~~~~~~~~~~~~~~~~~~~~
+
+``REPORT0`` carries track 0 and ``REPORT1`` track 1, each with the refined
+point and score assigned to it. ``REPORT1`` also records whether the points
+were exchanged and whether a second refined point was found. Both reports are
+written in one cycle, which sets the unread flag once. A read of
+``REPORT0_W0`` latches both reports at once, so it and the seven words read
+after it belong to one hop. The formats are in the Interface chapter.
+
+Units and the base
+~~~~~~~~~~~~~~~~~~
+
+======================  =======================================================
+unit                    change with ``TALKERS = 2``
+======================  =======================================================
+``grid_engine``         azimuth entries, entry scan, ``c2``, the fifth candidate,
+                        near and far sides, ``SEPARATION`` sample, second point
+``grid``                ``TALKERS`` and the second point's ports
+``track_assign`` (new)  sampled settings, validity, the two costs and the
+                        exchange decision, one register stage before the trackers
+``tracker``             second instance
+``arnprior_core``       second report fields
+``register_file``       ``SEPARATION``, the second report register and latch
+======================  =======================================================
+
+Every addition sits in a generate branch on ``TALKERS = 2``. With
+``TALKERS = 1`` the RTL elaborates to the base design, in which ``SEPARATION``
+reads zero, ``REPORT1`` is reserved, and the schedule and reports are
+unchanged, and it synthesizes to the same netlist as before the additions.
+The define ``ARNPRIOR_TALKERS`` sets the default of the top's ``TALKERS``
+(1 when it is not defined). The final revision gives the base's reports in
+``REPORT0`` and a ``REPORT1`` with no valid track while ``SEPARATION`` has
+stayed 0 since ``rst_n`` or soft reset, so every base case also runs on it.
+When ``SEPARATION`` is set back to 0, track 0 takes every point from the next
+processed hop on, and track 1 is lost after ``hold_hops`` + 1 hops.
+
+Size
+~~~~
+
+Measured at synthesis, ``TALKERS = 2`` against ``TALKERS = 1`` of the same
+tree, by unit. Cells include registers. The scan swap adds 14.5 um2 a
+register (Floorplan, Utilization).
+
+========================================  =========  =====  =========
+addition                                  registers  cells  area mm2
+========================================  =========  =====  =========
+grid engine (entries, scan, sides, c2)    514        3,296  0.0505
+``track_assign``, second report fields    35         801    0.0084
+second tracker                            31         404    0.0049
+``SEPARATION``, second report and latch   151        573    0.0109
+cells                                     731        5,074  0.0747
+scan swap                                                   0.0106
+scan-inserted                                               0.0853
+========================================  =========  =====  =========
+
+This is 4.9% of the 103,624 cells of the ``TALKERS = 1`` synthesis and 4.3%
+of the base's 1.969 mm2 of scan-inserted cells, which puts the final
+revision at about 63.8% on the requirement's basis (Floorplan, Utilization).
+The requirements allow about 8% more logic, which would give 65.9%, and
+nothing is added to reach it. The azimuth entries dominate. Keeping them in
+flip-flops is cheaper than storing the 256 coarse scores, which would need
+6,144 flip-flops or a port on a macro of another unit.
+
+Tests
+~~~~~
+
+The model's tests cover ``c1`` at azimuths 0 and 60 and at the start of a
+row, ``S`` at and one above the distance of a far point, ``S`` above the
+largest distance (no ``c2``), ``S`` from 1 to 5 on one talker, fine points
+of near candidates, equal scores on both sides, one and no valid candidate
+with each track state, talkers who take turns, a talker who moves far, a
+talker who crosses another, and two talkers whose loudness alternates from
+hop to hop, in which neither track may jump. The grid unit test runs every
+base case at ``S = 0`` and further cases at ``S`` from 1 to 61 against the
+model, and the tracker unit test runs the assignment with both trackers
+against the model with settings written after ``grid_start``. The bench adds
+two generated cases: talkers who take turns and then alternate in loudness
+(``dual_alternate``), and two talkers closer than ``S`` (``dual_close``), in
+which the quieter talker falls on the near side. Every base case also runs
+on the final revision with ``SEPARATION`` at its reset value.
 
 Verification
 ------------

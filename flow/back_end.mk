@@ -31,14 +31,14 @@ ECO_SIGNOFF := $(BUILD)/eco_signoff
 ECO_SPEF := $(ECO_SIGNOFF)/parasitics/parasitics
 
 $(BUILD)/stamps/eco_signoff: FORCE
-	$(call stamp,flow/eco.tcl $(BACK_END_SETTINGS) signoff/arnprior.toml signoff/arnprior.limits.toml,$(THREADS) $(DIE_SIZE))
+	$(call stamp,flow/eco.tcl $(BACK_END_SETTINGS) $(SIGNOFF_CONFIG) $(subst .toml,.limits.toml,$(SIGNOFF_CONFIG)),$(THREADS) $(DIE_SIZE))
 
 $(ECO_SIGNOFF)/layout/final.def: $(BUILD)/10_eco.odb
 	@mkdir -p $(dir $@)
 	cp $(BUILD)/eco.def $@
 
 $(ECO_SPEF)/$(SIGNOFF_SLOW).spef: $(ECO_SIGNOFF)/layout/final.def $(BUILD)/stamps/eco_signoff
-	signoff run signoff/arnprior.toml -D layout=$(ECO_SIGNOFF)/layout --only parasitics --out $(ECO_SIGNOFF)/parasitics \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(ECO_SIGNOFF)/layout --only parasitics --out $(ECO_SIGNOFF)/parasitics \
 	  > $(ECO_SIGNOFF)/parasitics.log 2>&1 || { tail -20 $(ECO_SIGNOFF)/parasitics.log; exit 1; }
 	@test -s $(ECO_SPEF)/$(SIGNOFF_FAST).spef || { echo "sign-off wrote no $(SIGNOFF_FAST).spef"; exit 1; }
 	@test -s $@ || { echo "sign-off wrote no $(SIGNOFF_SLOW).spef"; exit 1; }

@@ -14,7 +14,7 @@ VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIBS)
 
 # Parasitics are sign-off's own extraction of the final layout, which its timing checks read, so that the models
 # time the chip as it was signed. VIEWS_PARASITICS may name another folder of CORNER.spef of the same layout.
-VIEWS_SIGNOFF_CONFIG ?= signoff/arnprior.toml
+VIEWS_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEWS_PARASITICS ?= $(VIEWS_WORK)/so_parasitics/parasitics
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v \

@@ -3,8 +3,8 @@
 from dataclasses import dataclass
 
 import kernels
-from search import search
-from tracker import FLAG_PROCESSED, Tracker, track_params
+from search import search, search_two
+from tracker import FLAG_PROCESSED, Tracker, TrackPair, track_params
 
 HOP = 160
 FRAME = kernels.FRAME
@@ -24,6 +24,9 @@ class Hop:
     track_point: int
     az_f: int
     words: tuple
+    refined: tuple = ()
+    exchanged: bool = False
+    words1: tuple = ()
 
 
 def signed12(value):
@@ -48,13 +51,18 @@ def gcc_store(samples):
     return [kernels.gcc_words(kernels.gcc(spectra[i], spectra[j])) for i, j in kernels.pairs()]
 
 
-def report_words(hop):
+def track_words(number, flags, point, score, track_point, az_f, last):
     return (
-        (hop.flags & 0xFF) << 24 | (hop.number & 0xFFFF),
-        (hop.best_point & 0x3FF) << 20 | (hop.az_f & 0x3FF) << 10 | (hop.track_point & 0x3FF),
-        hop.best_score & 0xFFFFFFFF,
-        hop.energy_max & 0xFFFFFFFF,
+        (flags & 0xFF) << 24 | (number & 0xFFFF),
+        (point & 0x3FF) << 20 | (az_f & 0x3FF) << 10 | (track_point & 0x3FF),
+        score & 0xFFFFFFFF,
+        last & 0xFFFFFFFF,
     )
+
+
+def report_words(hop):
+    return track_words(hop.number, hop.flags, hop.best_point, hop.best_score, hop.track_point,
+                       hop.az_f, hop.energy_max)
 
 
 def pack(words):
@@ -70,15 +78,21 @@ class ArnpriorModel:
 
     Hops before threshold_hop decide with the reset value of ENERGY_THRESHOLD.
     Every hop is taken to finish before the next one ends, so no hop is
-    skipped.
+    skipped. With talkers=2 the model is the final revision, whose second
+    report is in words1.
     """
 
     def __init__(self, delay_table, energy_threshold, score_min=0,
-                 track_params_word=0x00023204, threshold_hop=1):
+                 track_params_word=0x00023204, threshold_hop=1, talkers=1, separation=0):
         self.delay_table = [list(delays) for delays in delay_table]
         self.energy_threshold = energy_threshold & 0xFFFFFFFF
         self.threshold_hop = threshold_hop
-        self.tracker = Tracker(score_min=score_min, **track_params(track_params_word))
+        self.talkers = talkers
+        self.separation = separation & 0x3F
+        if talkers == 1:
+            self.tracker = Tracker(score_min=score_min, **track_params(track_params_word))
+        else:
+            self.tracks = TrackPair(score_min=score_min, **track_params(track_params_word))
 
     def run(self, frames):
         frames = [tuple(signed12(sample) for sample in frame) for frame in frames]
@@ -90,6 +104,9 @@ class ArnpriorModel:
         energy_max = max(hop_energies)
         threshold = self.energy_threshold if number >= self.threshold_hop else ENERGY_RESET
         processed = energy_max >= threshold
+
+        if self.talkers == 2:
+            return self.dual_hop(frames, number, end, processed, hop_energies, energy_max)
 
         best_point, best_score = 0, 0
         if processed:
@@ -105,3 +122,23 @@ class ArnpriorModel:
                      az_f=self.tracker.az_f, words=())
         result.words = report_words(result)
         return result
+
+    def dual_hop(self, frames, number, end, processed, hop_energies, energy_max):
+        refined = (None, None)
+        if processed:
+            refined = search_two(gcc_store(snapshot(frames, end)), self.delay_table, self.separation)
+
+        exchanged, given, flags = self.tracks.update(processed, refined, self.separation)
+        if processed:
+            flags = [value | FLAG_PROCESSED for value in flags]
+        points = [candidate if candidate is not None else (0, 0) for candidate in given]
+        tracks = self.tracks.tracks
+
+        found = refined[1] is not None
+        words = [track_words(number, flags[t], points[t][0], points[t][1], tracks[t].track_point,
+                             tracks[t].az_f, energy_max if t == 0 else int(found) << 1 | int(exchanged))
+                 for t in range(2)]
+        return Hop(number=number & 0xFFFF, processed=processed, energies=hop_energies,
+                   energy_max=energy_max, best_point=points[0][0], best_score=points[0][1],
+                   flags=flags[0], track_point=tracks[0].track_point, az_f=tracks[0].az_f,
+                   words=words[0], refined=refined, exchanged=exchanged, words1=words[1])

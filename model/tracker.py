@@ -90,3 +90,60 @@ class Tracker:
         if self.valid:
             flags |= FLAG_VALID
         return flags
+
+
+def track_distance(point, track):
+    """Azimuth distance from a point to a track, zero for a track that is not valid."""
+    return abs((point & 0x3F) - (track.az_f >> 4)) if track.valid else 0
+
+
+def assign(processed, refined, tracks, score_min, separation=1):
+    """True when the two refined points go to the two tracks exchanged.
+
+    refined holds the first and second refined point as (point, score), or
+    None for one that does not exist. tracks are read before the hop's update.
+    With separation 0 the second track is off and the assignment is direct.
+    """
+    if separation == 0:
+        return False
+
+    valid = [processed and candidate is not None and signed24(candidate[1]) >= signed24(score_min)
+             for candidate in refined]
+
+    if all(valid):
+        direct = track_distance(refined[0][0], tracks[0]) + track_distance(refined[1][0], tracks[1])
+        exchanged = track_distance(refined[0][0], tracks[1]) + track_distance(refined[1][0], tracks[0])
+        return exchanged < direct
+
+    if any(valid):
+        single = valid.index(True)
+        point = refined[single][0]
+        if tracks[0].valid and tracks[1].valid:
+            target = 1 if track_distance(point, tracks[1]) < track_distance(point, tracks[0]) else 0
+        elif tracks[1].valid:
+            target = 1 if track_distance(point, tracks[1]) <= tracks[1].jump_dist else 0
+        elif tracks[0].valid:
+            target = 0 if track_distance(point, tracks[0]) <= tracks[0].jump_dist else 1
+        else:
+            target = 0
+        return target != single
+
+    return False
+
+
+class TrackPair:
+    """The two trackers of the final revision behind the track assignment."""
+
+    def __init__(self, score_min=0, **params):
+        self.tracks = [Tracker(score_min=score_min, **params), Tracker(score_min=score_min, **params)]
+        self.score_min = score_min
+
+    def update(self, processed, refined, separation=1):
+        """Take one hop's refined points and return (exchanged, points given, flags) per track."""
+        exchanged = assign(processed, refined, self.tracks, self.score_min, separation)
+        given = [refined[1], refined[0]] if exchanged else list(refined)
+        flags = []
+        for track, candidate in zip(self.tracks, given):
+            point, score = candidate if candidate is not None else (0, 0)
+            flags.append(track.update(processed and candidate is not None, point, score))
+        return exchanged, given, flags

@@ -1,6 +1,10 @@
+`ifndef ARNPRIOR_TALKERS
+`define ARNPRIOR_TALKERS 1
+`endif
+
 module arnprior #(
   parameter int LANES = 2,
-  parameter int TALKERS = 1
+  parameter int TALKERS = `ARNPRIOR_TALKERS
 ) (
   input  logic       core_clk,
   input  logic       tdm_bclk,

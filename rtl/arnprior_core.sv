@@ -67,12 +67,25 @@ module arnprior_core #(
   logic             grid_done;
   logic [9:0]       best_point;
   logic [23:0]      best_score;
+  logic [5:0]       separation;
+  logic             second_found;
+  logic [9:0]       second_point;
+  logic [23:0]      second_score;
+  logic [9:0]       report_point;
+  logic [23:0]      report_score;
 
   logic             update;
   logic             processed;
   logic [9:0]       track_point [TALKERS];
   logic [9:0]       az_f [TALKERS];
   logic [7:0]       track_flags [TALKERS];
+  logic             track_valid [TALKERS];
+  logic             track_processed [TALKERS];
+  logic [9:0]       track_input_point [TALKERS];
+  logic [23:0]      track_input_score [TALKERS];
+  logic [23:0]      track_score_min;
+  logic [5:0]       track_jump_dist;
+  logic [63:0]      report1;
 
   logic             report_we;
   logic [127:0]     report;
@@ -224,8 +237,8 @@ module arnprior_core #(
     .xf_done          (xf_done),
     .grid_start       (grid_start),
     .grid_done        (grid_done),
-    .best_point       (best_point),
-    .best_score       (best_score),
+    .best_point       (report_point),
+    .best_score       (report_score),
     .update           (update),
     .processed        (processed),
     .track_point      (track_point[0]),
@@ -259,7 +272,9 @@ module arnprior_core #(
   );
 
   // grid search
-  grid u_grid (
+  grid #(
+    .TALKERS (TALKERS)
+  ) u_grid (
     .core_clk   (core_clk),
     .clk_if     (clk_if),
     .clk_grid   (clk_grid),
@@ -274,25 +289,89 @@ module arnprior_core #(
     .dt_data    (dt_data),
     .grid_start (grid_start),
     .grid_done  (grid_done),
-    .best_point (best_point),
-    .best_score (best_score)
+    .best_point   (best_point),
+    .best_score   (best_score),
+    .separation   (separation),
+    .second_found (second_found),
+    .second_point (second_point),
+    .second_score (second_score)
   );
 
-  // tracks, all fed the best point
+  // track inputs
+  if (TALKERS == 2) begin : g_assign
+    logic        exchanged;
+    logic        found;
+    logic [1:0]  given;
+    logic [9:0]  point1;
+    logic [23:0] score1;
+    logic [7:0]  flags1;
+    logic [9:0]  report1_point;
+    logic [23:0] report1_score;
+
+    track_assign u_track_assign (
+      .clk            (clk_grid[0]),
+      .rst_n          (proc_rst_n),
+      .grid_start     (grid_start),
+      .processed      (processed),
+      .first_point    (best_point),
+      .first_score    (best_score),
+      .second_found   (second_found),
+      .second_point   (second_point),
+      .second_score   (second_score),
+      .track_valid    ({track_valid[1], track_valid[0]}),
+      .track0_azimuth (track_point[0][5:0]),
+      .track1_azimuth (track_point[1][5:0]),
+      .score_min      (score_min),
+      .jump_dist      (jump_dist),
+      .separation     (separation),
+      .score_min_hop  (track_score_min),
+      .jump_dist_hop  (track_jump_dist),
+      .exchanged      (exchanged),
+      .found          (found),
+      .given          (given),
+      .point0         (report_point),
+      .score0         (report_score),
+      .point1         (point1),
+      .score1         (score1)
+    );
+
+    assign track_processed[0] = given[0];
+    assign track_processed[1] = given[1];
+    assign track_input_point[0] = report_point;
+    assign track_input_point[1] = point1;
+    assign track_input_score[0] = report_score;
+    assign track_input_score[1] = score1;
+
+    // second report, with processed and skipped as in the first
+    assign flags1 = track_flags[1] | (report[31:24] & 8'h42);
+    assign report1_point = processed ? point1 : 10'd0;
+    assign report1_score = processed ? score1 : 24'd0;
+    assign report1 = {found, exchanged, report1_score, report1_point, az_f[1], track_point[1], flags1};
+  end else begin : g_direct
+    assign report_point = best_point;
+    assign report_score = best_score;
+    assign track_processed[0] = processed;
+    assign track_input_point[0] = best_point;
+    assign track_input_score[0] = best_score;
+    assign track_score_min = score_min;
+    assign track_jump_dist = jump_dist;
+    assign report1 = 64'd0;
+  end
+
   for (genvar t = 0; t < TALKERS; t++) begin : g_tracker
     tracker u_tracker (
       .clk          (clk_grid[0]),
       .rst_n        (proc_rst_n),
       .update       (update),
-      .processed    (processed),
-      .point        (best_point),
-      .score        (best_score),
-      .score_min    (score_min),
-      .jump_dist    (jump_dist),
+      .processed    (track_processed[t]),
+      .point        (track_input_point[t]),
+      .score        (track_input_score[t]),
+      .score_min    (track_score_min),
+      .jump_dist    (track_jump_dist),
       .jump_hops    (jump_hops),
       .hold_hops    (hold_hops),
       .smooth_shift (smooth_shift),
-      .valid        (),
+      .valid        (track_valid[t]),
       .track_point  (track_point[t]),
       .az_f         (az_f[t]),
       .flags        (track_flags[t])
@@ -300,7 +379,9 @@ module arnprior_core #(
   end
 
   // registers and the ring
-  register_file u_register_file (
+  register_file #(
+    .TALKERS (TALKERS)
+  ) u_register_file (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .request_toggle   (request_toggle),
@@ -326,7 +407,9 @@ module arnprior_core #(
     .smooth_shift     (smooth_shift),
     .dt_we            (dt_we),
     .dt_point         (dt_point),
-    .dt_data          (dt_data)
+    .dt_data          (dt_data),
+    .report1          (report1),
+    .separation       (separation)
   );
 
   ring_node u_ring_node (

@@ -1,4 +1,6 @@
-module grid (
+module grid #(
+  parameter int TALKERS = 1
+) (
   input  logic         core_clk,
   input  logic         clk_if,
   input  logic [1:0]   clk_grid,
@@ -14,7 +16,11 @@ module grid (
   input  logic         grid_start,
   output logic         grid_done,
   output logic [9:0]   best_point,
-  output logic [23:0]  best_score
+  output logic [23:0]  best_score,
+  input  logic [5:0]   separation,
+  output logic         second_found,
+  output logic [9:0]   second_point,
+  output logic [23:0]  second_score
 );
 
   logic         read_enable;
@@ -50,7 +56,9 @@ module grid (
     .read_data   (delays)
   );
 
-  grid_engine u_engine (
+  grid_engine #(
+    .TALKERS (TALKERS)
+  ) u_engine (
     .clk         (clk_grid[0]),
     .rst_n       (rst_n),
     .grid_start  (grid_start),
@@ -61,7 +69,11 @@ module grid (
     .read_point  (read_point),
     .half_start  (half_start),
     .sum_valid   (sum_valid),
-    .sums        (sums)
+    .sums        (sums),
+    .separation   (separation),
+    .second_found (second_found),
+    .second_point (second_point),
+    .second_score (second_score)
   );
 
   // one delay word for both halves

@@ -1,4 +1,6 @@
-module register_file (
+module register_file #(
+  parameter int TALKERS = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         request_toggle,
@@ -24,7 +26,9 @@ module register_file (
   output logic [2:0]   smooth_shift,
   output logic         dt_we,
   output logic [9:0]   dt_point,
-  output logic [63:0]  dt_data
+  output logic [63:0]  dt_data,
+  input  logic [63:0]  report1,
+  output logic [5:0]   separation
 );
 
   localparam logic [31:0] CHIP_ID = 32'h4152_5031;
@@ -41,10 +45,12 @@ module register_file (
   localparam int ADDRESS_OVERRUN_COUNT = 'h09;
   localparam int ADDRESS_DROP_COUNT = 'h0A;
   localparam int ADDRESS_SYNC_ERRORS = 'h0B;
+  localparam int ADDRESS_SEPARATION = 'h0C;
   localparam int ADDRESS_REPORT_W0 = 'h10;
   localparam int ADDRESS_REPORT_W1 = 'h11;
   localparam int ADDRESS_REPORT_W2 = 'h12;
   localparam int ADDRESS_REPORT_W3 = 'h13;
+  localparam int ADDRESS_REPORT1_W0 = 'h14;
 
   logic                 request_sync;
   logic                 request_seen;
@@ -70,6 +76,7 @@ module register_file (
   logic [7:0]           sync_errors;
   logic [31:0]          register_value [REGISTERS];
   logic [31:0]          read_value;
+  logic [31:0]          second_word [4];
 
   // request crossing
   sync_bit u_request_sync (
@@ -203,6 +210,39 @@ module register_file (
     end
   end
 
+  // second report, latched with the first
+  if (TALKERS == 2) begin : g_second
+    logic [63:0] second_register;
+    logic [79:0] second_latch;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        separation <= 6'd0;
+        second_register <= 64'd0;
+        second_latch <= 80'd0;
+      end else begin
+        if (write_select[ADDRESS_SEPARATION])
+          separation <= command_data[5:0];
+        if (report_we)
+          second_register <= report1;
+        if (report_read)
+          second_latch <= {second_register, report_register[15:0]};
+      end
+    end
+
+    // report1 holds flags [7:0], word 1 [37:8], score [61:38], exchanged and found [63:62]
+    assign second_word[0] = {second_latch[23:16], 8'd0, second_latch[15:0]};
+    assign second_word[1] = {2'd0, second_latch[53:24]};
+    assign second_word[2] = {{8{second_latch[77]}}, second_latch[77:54]};
+    assign second_word[3] = {30'd0, second_latch[79:78]};
+  end else begin : g_single
+    assign separation = 6'd0;
+    assign second_word[0] = 32'd0;
+    assign second_word[1] = 32'd0;
+    assign second_word[2] = 32'd0;
+    assign second_word[3] = 32'd0;
+  end
+
   // sync error count, Gray coded in the tdm domain
   for (genvar i = 0; i < 8; i++) begin : g_sync_errors
     sync_bit u_sync (
@@ -231,10 +271,13 @@ module register_file (
     register_value[ADDRESS_OVERRUN_COUNT] = {16'd0, overrun_count};
     register_value[ADDRESS_DROP_COUNT] = {16'd0, drop_count};
     register_value[ADDRESS_SYNC_ERRORS] = {24'd0, sync_errors};
+    register_value[ADDRESS_SEPARATION] = {26'd0, separation};
     register_value[ADDRESS_REPORT_W0] = report_register[31:0];
     register_value[ADDRESS_REPORT_W1] = report_latch[31:0];
     register_value[ADDRESS_REPORT_W2] = report_latch[63:32];
     register_value[ADDRESS_REPORT_W3] = report_latch[95:64];
+    for (int w = 0; w < 4; w++)
+      register_value[ADDRESS_REPORT1_W0 + w] = second_word[w];
   end
 
   always_comb begin

@@ -26,6 +26,13 @@ module arnprior_tb;
   localparam logic [7:0] REG_SEPARATION = 8'h0C;
   localparam logic [7:0] REG_RING_DROPS = 8'h0D;
   localparam logic [7:0] REG_REPORT0_W0 = 8'h10;
+  localparam logic [7:0] REG_REPORT1_W0 = 8'h14;
+
+`ifdef ARNPRIOR_TALKERS
+  localparam int TALKERS = `ARNPRIOR_TALKERS;
+`else
+  localparam int TALKERS = 1;
+`endif
 
   localparam int FRAME_NORMAL = 0;
   localparam int FRAME_NO_SYNC = 1;
@@ -37,6 +44,7 @@ module arnprior_tb;
 
   localparam int FLAG_PROCESSED = 1;
   localparam int FLAG_SKIPPED = 6;
+  localparam int CASE_DUAL = 1;
 
   // pins
   logic core_clk = 1'b0;
@@ -164,6 +172,7 @@ module arnprior_tb;
   logic [95:0] case_tdm [MAX_FRAMES];
   logic [63:0] case_delays [1024];
   logic [127:0] case_expect [MAX_REPORTS];
+  logic [127:0] case_expect1 [MAX_REPORTS];
   int case_frames;
   int case_reports;
   int case_threshold_hop;
@@ -179,6 +188,13 @@ module arnprior_tb;
     $readmemh({folder, "tdm.hex"}, case_tdm);
     $readmemh({folder, "delays.hex"}, case_delays);
     $readmemh({folder, "expect.hex"}, case_expect);
+    if (case_params[6][CASE_DUAL]) begin
+      if (TALKERS != 2) begin
+        fail($sformatf("case %s needs the final revision", name));
+        finish_run();
+      end
+      $readmemh({folder, "expect1.hex"}, case_expect1);
+    end
     case_frames = int'(case_params[0]);
     case_reports = int'(case_params[5]);
     case_threshold_hop = int'(case_params[4]);
@@ -486,7 +502,12 @@ module arnprior_tb;
                        expected[32 * w +: 32]));
   endfunction
 
-  function automatic void take_report(input logic [127:0] report, input bit triggered);
+  // the second report of a hop without a second talker: processed and skipped as in the first
+  function automatic logic [127:0] single_report(input logic [127:0] report);
+    return {96'd0, report[31:0] & 32'h4200FFFF};
+  endfunction
+
+  function automatic void take_report(input logic [127:0] report, input logic [127:0] report1, input bit triggered);
     int hop;
     hop = int'(report[15:0]);
     if (report[24 + FLAG_SKIPPED])
@@ -512,6 +533,12 @@ module arnprior_tb;
     report_rise_time[hop] = rise_time;
     $display("report hop %0d: %08h %08h %08h %08h", hop, report[127:96], report[95:64], report[63:32],
              report[31:0]);
+    if (TALKERS == 2) begin
+      $display("second report hop %0d: %08h %08h %08h %08h", hop, report1[127:96], report1[95:64],
+               report1[63:32], report1[31:0]);
+      if (report1[15:0] !== report[15:0])
+        fail($sformatf("second report of hop %0d carries hop %0d", hop, report1[15:0]));
+    end
     if (latency_on) begin
       longint latency;
       latency = rise_cycle - hop_sample_cycle[hop];
@@ -526,6 +553,9 @@ module arnprior_tb;
           fail($sformatf("report of hop %0d, but the case lists %0d", hop, case_reports));
         else
           compare_report(hop, report, case_expect[hop - 1], "model gives");
+        if (hop <= case_reports && TALKERS == 2)
+          compare_report(hop, report1, case_params[6][CASE_DUAL] ? case_expect1[hop - 1] : single_report(report),
+                         "second report, model gives");
       end
       EXPECT_GATED: begin
         if (!gated_word1_known) begin
@@ -533,12 +563,14 @@ module arnprior_tb;
           gated_word1_known = 1'b1;
         end
         compare_report(hop, report, gated_report(hop), "a gated hop gives");
+        if (TALKERS == 2)
+          compare_report(hop, report1, single_report(report), "second report, a gated hop gives");
       end
       default: ;
     endcase
   endfunction
 
-  task automatic read_report(input bit triggered, output logic [127:0] report);
+  task automatic read_report(input bit triggered, output logic [127:0] report, output logic [127:0] report1);
     logic [31:0] word;
     ring_read(REG_REPORT0_W0, word);
     w0_end_cycle = ring_cycles;
@@ -547,17 +579,25 @@ module arnprior_tb;
       ring_read(REG_REPORT0_W0 + 8'(w), word);
       report[32 * w +: 32] = word;
     end
+    report1 = '0;
+    if (TALKERS == 2) begin
+      for (int w = 0; w < 4; w++) begin
+        ring_read(REG_REPORT1_W0 + 8'(w), word);
+        report1[32 * w +: 32] = word;
+      end
+    end
   endtask
 
   // reads a waiting report when report_ready is high, as a host would
   initial begin
     logic [127:0] report;
+    logic [127:0] report1;
     forever begin
       @(negedge ring_clk);
       if (reader_on && !report_lock && report_ready === 1'b1 && ring_cycles > w0_end_cycle + 4) begin
         report_lock = 1'b1;
-        read_report(1'b1, report);
-        take_report(report, 1'b1);
+        read_report(1'b1, report, report1);
+        take_report(report, report1, 1'b1);
         report_lock = 1'b0;
       end
     end
@@ -653,6 +693,8 @@ module arnprior_tb;
   task automatic write_config(input logic [31:0] threshold);
     ring_write(REG_SCORE_MIN, case_params[2]);
     ring_write(REG_TRACK_PARAMS, case_params[3]);
+    if (case_params[6][CASE_DUAL])
+      ring_write(REG_SEPARATION, case_params[7]);
     ring_write(REG_ENERGY_THRESHOLD, threshold);
     ring_flush();
   endtask
@@ -670,6 +712,8 @@ module arnprior_tb;
     check_field(REG_ENERGY_THRESHOLD, 32'hFFFFFFFF, threshold, {"ENERGY_THRESHOLD", when});
     check_field(REG_SCORE_MIN, 32'h00FFFFFF, case_params[2], {"SCORE_MIN", when});
     check_field(REG_TRACK_PARAMS, 32'h0007FF3F, case_params[3], {"TRACK_PARAMS", when});
+    check_field(REG_SEPARATION, 32'hFFFFFFFF, case_params[6][CASE_DUAL] ? case_params[7] & 32'h3F : 32'd0,
+                {"SEPARATION", when});
   endtask
 
   // writes the configuration so that it lands inside hop case_threshold_hop
@@ -732,6 +776,8 @@ module arnprior_tb;
     end
     wait_case_reports(case_reports);
     final_checks(case_reports);
+    if (case_params[6][CASE_DUAL])
+      $display("largest report latency %0d cycles with SEPARATION %0d", largest_latency, case_params[7]);
     if (sustained) begin
       int run;
       int longest;
@@ -977,7 +1023,13 @@ module arnprior_tb;
     check_register(REG_OVERRUN_COUNT, 32'd0, "OVERRUN_COUNT after a write");
     check_register(REG_DROP_COUNT, 32'd0, "DROP_COUNT after a write");
     check_register(REG_SYNC_ERRORS, 32'd0, "SYNC_ERRORS after a write");
-    check_register(REG_SEPARATION, 32'd0, "SEPARATION after a write");
+    if (TALKERS == 2) begin
+      check_register(REG_SEPARATION, 32'h00000025, "SEPARATION after a write");
+      ring_write(REG_SEPARATION, 32'd0);
+      check_register(REG_SEPARATION, 32'd0, "SEPARATION written back to 0");
+    end else begin
+      check_register(REG_SEPARATION, 32'd0, "SEPARATION after a write");
+    end
     check_register(REG_RING_DROPS, RING_DROPS_CARRY, "RING_DROPS after a write");
     check_register(REG_REPORT0_W0, 32'd0, "REPORT0_W0 after a write");
     foreach (reserved_reads[i])
@@ -1045,6 +1097,7 @@ module arnprior_tb;
     int old_count;
     int new_count;
     logic [127:0] report;
+    logic [127:0] report1;
     logic [31:0] word;
     int offsets;
     offsets = 17;
@@ -1080,7 +1133,14 @@ module arnprior_tb;
         ring_read(REG_REPORT0_W0 + 8'(w), word);
         report[32 * w +: 32] = word;
       end
-      take_report(report, 1'b0);
+      report1 = '0;
+      if (TALKERS == 2) begin
+        for (int w = 0; w < 4; w++) begin
+          ring_read(REG_REPORT1_W0 + 8'(w), word);
+          report1[32 * w +: 32] = word;
+        end
+      end
+      take_report(report, report1, 1'b0);
     end
     check_register(REG_STATUS, 32'h00000000, "STATUS after the report was read");
     report_lock = 1'b0;
@@ -1104,8 +1164,8 @@ module arnprior_tb;
       if (report_lock)
         fail("the report reader was busy when the race read was due");
       report_lock = 1'b1;
-      read_report(1'b0, report);
-      take_report(report, 1'b0);
+      read_report(1'b0, report, report1);
+      take_report(report, report1, 1'b0);
       report_lock = 1'b0;
       if (int'(report[15:0]) == hop)
         new_count++;
@@ -1180,6 +1240,8 @@ module arnprior_tb;
       "limits": case_name = "limits";
       "tracking": case_name = "tracking";
       "workload": case_name = "workload";
+      "dual_alternate": case_name = "dual_alternate";
+      "dual_close": case_name = "dual_close";
       default: case_name = "sustained";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1187,7 +1249,7 @@ module arnprior_tb;
     case (test_name)
       "sustained": run_case(1'b1, 1'b0);
       "workload": run_case(1'b0, 1'b1);
-      "limits", "tracking", "case": run_case(1'b0, 1'b0);
+      "limits", "tracking", "case", "dual_alternate", "dual_close": run_case(1'b0, 1'b0);
       "reset": run_reset();
       "soft_reset": run_soft_reset();
       "errors": run_errors();

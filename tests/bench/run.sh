@@ -4,10 +4,10 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
-design=designs/arnprior.json
+design=${BENCH_DESIGN:-designs/arnprior.json}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 if [ -n "${RTL_FILES:-}" ]; then
@@ -25,6 +25,15 @@ import json, sys
 bench = json.load(open(sys.argv[1])).get("bench") or {}
 for entry in bench.get("plusargs") or []:
     print(entry)' "$design")
+fi
+# defines of the design and of its bench, as sign-off passes them
+defines=""
+if [ -f "$design" ]; then
+  defines=$(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+names = (design.get("defines") or []) + ((design.get("bench") or {}).get("defines") or [])
+print(" ".join("-D" + name for name in dict.fromkeys(names)))' "$design")
 fi
 if [ -f "$design" ]; then
   period=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
@@ -58,19 +67,22 @@ done
 binary=$build/obj/Varnprior_tb
 stale=1
 # shellcheck disable=SC2086
-if [ -x "$binary" ] && [ -z "$(find $rtl "${models[@]}" tb/arnprior_tb.sv tests/bench/run.sh -newer "$binary")" ]; then
+if [ -x "$binary" ] && [ -z "$(find $rtl "${models[@]}" tb/arnprior_tb.sv tests/bench/run.sh -newer "$binary")" ] && [ "$(cat "$build/obj/defines" 2>/dev/null)" = "$defines" ]; then
   stale=0
 fi
 start=$(date +%s)
 # shellcheck disable=SC2086
 if [ $stale -eq 1 ] && ! verilator --binary --timing -O3 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    -Wno-TIMESCALEMOD -Wno-ASSIGNIN --top-module arnprior_tb -Mdir "$build/obj" -j 4 --build-jobs 4 \
+    -Wno-TIMESCALEMOD -Wno-ASSIGNIN $defines --top-module arnprior_tb -Mdir "$build/obj" -j 4 --build-jobs 4 \
     --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O2" $rtl "${models[@]}" tb/arnprior_tb.sv > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
-[ $stale -eq 1 ] && echo "built in $build/obj in $(( $(date +%s) - start )) s"
+if [ $stale -eq 1 ]; then
+  echo "$defines" > "$build/obj/defines"
+  echo "built in $build/obj in $(( $(date +%s) - start )) s"
+fi
 
 passed=0
 failed=0

@@ -15,6 +15,8 @@ from arnprior_model import HOP, ArnpriorModel, energies, pack  # noqa: E402
 from tracker import (FLAG_DETECT, FLAG_HELD, FLAG_JUMP, FLAG_LOST,  # noqa: E402
                      FLAG_NEW, FLAG_PROCESSED, FLAG_VALID)
 
+DUAL_CASE = 0x2
+
 CASES = Path(__file__).resolve().parent
 RATE = 16000.0
 SOUND = 343.0
@@ -88,6 +90,25 @@ def talker(rng, table, schedule):
             renders[point] = render(spectrum, table[point], length)
         span = slice(hop * HOP, (hop + 1) * HOP)
         signal[:, span] = level * renders[point][:, span]
+    signal += NOISE_RMS * rng.standard_normal(signal.shape)
+    samples = np.clip(np.rint(signal), -2048, 2047).astype(int)
+    return [tuple(int(v) for v in samples[:, n]) for n in range(length)]
+
+
+def talkers(rng, table, schedules):
+    """Frames of several talkers, each with its own noise and schedule, over one noise floor."""
+    length = len(schedules[0]) * HOP
+    signal = np.zeros((kernels.MICS, length))
+    for schedule in schedules:
+        spectrum = band_noise(rng, length + 2 * PAD)
+        renders = {}
+        for hop, (point, level) in enumerate(schedule):
+            if point is None or level == 0:
+                continue
+            if point not in renders:
+                renders[point] = render(spectrum, table[point], length)
+            span = slice(hop * HOP, (hop + 1) * HOP)
+            signal[:, span] += level * renders[point][:, span]
     signal += NOISE_RMS * rng.standard_normal(signal.shape)
     samples = np.clip(np.rint(signal), -2048, 2047).astype(int)
     return [tuple(int(v) for v in samples[:, n]) for n in range(length)]
@@ -196,6 +217,40 @@ def build(name, seed, schedule, table, energy_threshold=1_000_000, score_min=100
     return reports
 
 
+def build_dual(name, seed, schedules, table, separation, energy_threshold=1_000_000,
+               score_min=100_000, track_params_word=0x00023204, reach=None):
+    """A final-revision case: a second report a hop in expect1.hex, SEPARATION in params line 7.
+
+    The first refined point must be near a talker, or within reach azimuth steps of one.
+    """
+    rng = np.random.default_rng(seed)
+    frames = talkers(rng, table, schedules)
+    model = ArnpriorModel(table, energy_threshold, score_min, track_params_word, 1,
+                          talkers=2, separation=separation)
+    reports = model.run(frames)
+    params = [len(frames), energy_threshold, score_min & 0xFFFFFF, track_params_word, 1, len(reports),
+              1 | DUAL_CASE, separation]
+    write_case(name, frames, table, params, reports)
+    (CASES / name / "expect1.hex").write_text(hex_lines([pack(hop.words1) for hop in reports], 32))
+
+    print(f"{name}: {len(reports)} hops, separation {separation}")
+    talker_points = [point for schedule in schedules for point, _ in schedule if point is not None]
+    for hop in reports:
+        first, second = hop.refined
+        line = (f"  hop {hop.number}: flags {hop.flags:08b} {hop.words1[0] >> 24:08b}  "
+                f"{'exchanged' if hop.exchanged else 'direct   '}  first {first[0]:4} score {first[1]}")
+        if second is not None:
+            line += f"  second {second[0]:4} score {second[1]}"
+        if reach is None:
+            found = any(near(first[0], point, table) for point in talker_points)
+        else:
+            found = any(abs((first[0] & 0x3F) - (point & 0x3F)) <= reach for point in talker_points)
+        if not found:
+            raise SystemExit(f"{name}: hop {hop.number} found point {first[0]}, far from every talker")
+        print(line)
+    return reports
+
+
 def smoothed(flags):
     paths = FLAG_NEW | FLAG_JUMP | FLAG_HELD | FLAG_LOST
     return flags & FLAG_DETECT and flags & FLAG_VALID and not flags & paths
@@ -244,6 +299,32 @@ def main():
     assert flags[0] & FLAG_NEW and smoothed(flags[1])
     assert flags[2] & FLAG_HELD and flags[2] & FLAG_DETECT and flags[3] & FLAG_JUMP
     assert flags[4] & FLAG_HELD and not flags[4] & FLAG_PROCESSED and flags[5] & FLAG_LOST
+
+    # turns of three hops, then both at once with the louder one alternating
+    left, right = point_number(12, 1, 1), point_number(40, 0, 2)
+    left_levels = [1.0, 1.0, 1.0, 0.0, 0.0, 0.0, 1.0, 0.5, 1.0, 0.5]
+    right_levels = [0.0, 0.0, 0.0, 1.0, 1.0, 1.0, 0.5, 1.0, 0.5, 1.0]
+    schedules = [[(left, level) for level in left_levels], [(right, level) for level in right_levels]]
+    reports = build_dual("dual_alternate", 21, schedules, table, separation=12)
+    assert any(hop.exchanged for hop in reports) and not all(hop.exchanged for hop in reports)
+    second_flags = [hop.words1[0] >> 24 for hop in reports]
+    assert not any(flags & FLAG_VALID for flags in second_flags[:3]) and any(flags & FLAG_NEW for flags in second_flags[3:6])
+    assert any(hop.flags & FLAG_HELD and not hop.flags & FLAG_DETECT for hop in reports[3:6])
+    for hop in reports:
+        for flags in (hop.flags, hop.words1[0] >> 24):
+            assert not flags & FLAG_JUMP and not (flags & FLAG_HELD and flags & FLAG_DETECT)
+        if hop.flags & FLAG_VALID:
+            assert near(hop.track_point, left, table)
+        if hop.words1[0] >> 24 & FLAG_VALID:
+            assert near(hop.words1[1] & 0x3FF, right, table)
+    assert reports[-1].flags & reports[-1].words1[0] >> 24 & FLAG_VALID
+
+    # talkers six steps apart merge into one peak between them
+    schedules = [[(point_number(20, 1, 1), 1.0)] * 6, [(point_number(26, 0, 2), 0.7)] * 6]
+    reports = build_dual("dual_close", 22, schedules, table, separation=16, reach=4)
+    for hop in reports:
+        assert hop.refined[1] is not None and not hop.words1[0] >> 24 & (FLAG_VALID | FLAG_DETECT)
+        assert abs(26 - (hop.refined[0][0] & 0x3F)) < 16
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 """Cases for the grid testbench, and the check of its log against the model.
 
-    cases.py generate FOLDER        writes one folder a case and cases.txt
-    cases.py check CASE_FOLDER LOG  exits 1 on any difference
+    cases.py generate FOLDER [TALKERS]  writes one folder a case and cases.txt
+    cases.py check CASE_FOLDER LOG      exits 1 on any difference
 """
 
 import math
@@ -133,6 +133,24 @@ def near_read(offset, ahead):
     return 4 * min(low + 63, index + 4)
 
 
+def two_peak_gcc(rng, first, second, level):
+    """Two talkers: the sum of two peaked stores, the second scaled by level."""
+    loud = peak_gcc(rng, first)
+    quiet = peak_gcc(rng, second)
+    store = []
+    for loud_words, quiet_words in zip(loud, quiet):
+        words = []
+        for a, b in zip(loud_words, quiet_words):
+            halves = []
+            for shift in (0, 16):
+                x = ((a >> shift) & 0xFFFF) - (((a >> shift) & 0x8000) << 1)
+                y = ((b >> shift) & 0xFFFF) - (((b >> shift) & 0x8000) << 1)
+                halves.append(max(-32768, min(32767, round(x / 2 + level * y / 2))) & 0xFFFF)
+            words.append(halves[0] | halves[1] << 16)
+        store.append(words)
+    return store
+
+
 def make_case(name, seed):
     rng = random.Random(seed)
     events = []
@@ -192,6 +210,15 @@ def make_case(name, seed):
             table[point] = list(table[talker])
         passes = 1
 
+    elif name in ("two_talkers", "row_start"):
+        table = smooth_table(rng)
+        if name == "two_talkers":
+            first, second = 1 * 64 + 10 + 256, 0 * 64 + 41 + 512
+        else:
+            first, second = 2 * 64 + 0 + 256, 2 * 64 + 30 + 256
+        store = two_peak_gcc(rng, table[first], table[second], 0.7)
+        passes = 1
+
     else:
         raise ValueError(name)
 
@@ -202,10 +229,18 @@ def make_case(name, seed):
 CASES = [("random", 1), ("peak", 2), ("edge_low", 3), ("edge_high", 4), ("ties", 5), ("peak_ties", 6),
          ("abort", 7)]
 
+# the final revision: every case above at SEPARATION 0, then these
+DUAL_CASES = [("random", 11, 9), ("random", 12, 40), ("ties", 13, 8), ("peak", 14, 1), ("peak", 15, 4),
+              ("edge_low", 16, 61), ("edge_high", 17, 33), ("peak_ties", 18, 16), ("two_talkers", 19, 16),
+              ("two_talkers", 20, 31), ("row_start", 21, 61), ("row_start", 22, 3), ("row_start", 23, 12)]
 
-def generate(folder):
+
+def generate(folder, talkers=1):
     listing = []
-    for name, seed in CASES:
+    runs = [(name, seed, 0) for name, seed in CASES]
+    if talkers == 2:
+        runs += DUAL_CASES
+    for name, seed, separation in runs:
         case = make_case(name, seed)
         path = os.path.join(folder, f"{name}_{seed}")
         os.makedirs(path, exist_ok=True)
@@ -219,7 +254,10 @@ def generate(folder):
         with open(os.path.join(path, "store.txt"), "w") as out:
             for words in case["store"]:
                 out.write(" ".join(f"{w:08x}" for w in words) + "\n")
-        listing.append(f"{path} {len(case['lines'])} {len(case['events'])} {case['passes']} {case['abort']}")
+        with open(os.path.join(path, "separation.txt"), "w") as out:
+            out.write(f"{separation} {talkers}\n")
+        listing.append(f"{path} {len(case['lines'])} {len(case['events'])} {case['passes']} {case['abort']} "
+                       f"{separation}")
     with open(os.path.join(folder, "cases.txt"), "w") as out:
         out.write("\n".join(listing) + "\n")
 
@@ -246,6 +284,8 @@ class ReadTable:
 def check(folder, log_path):
     with open(os.path.join(folder, "store.txt")) as source:
         store = [[int(w, 16) for w in line.split()] for line in source]
+    with open(os.path.join(folder, "separation.txt")) as source:
+        separation, talkers = (int(field) for field in source.read().split())
     events = []
     passes = []
     aborts = []
@@ -266,7 +306,8 @@ def check(folder, log_path):
             elif kind == "SCORE":
                 scores.append((int(fields[2]), int(fields[3])))
             elif kind == "DONE":
-                passes.append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4]), scores))
+                second = (int(fields[5]), int(fields[6]), int(fields[7]))
+                passes.append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4]), scores, second))
                 scores = []
             elif kind == "ABORT":
                 aborts.append(int(fields[1]))
@@ -318,7 +359,7 @@ def check(folder, log_path):
         if finished is None:
             print(f"aborted pass: {len(pass_reads)} points read")
             continue
-        _, cycles, best_point, best_score, rtl_scores = finished
+        _, cycles, best_point, best_score, rtl_scores, second = finished
         view = ReadTable(pass_reads)
         model_scores = []
 
@@ -327,8 +368,14 @@ def check(folder, log_path):
             model_scores.append((view.order[len(model_scores)], value))
             return value
 
+        want_second = (0, 0, 0)
         try:
-            want_point, want_score = search.search(store, view, score=logged)
+            if talkers == 2:
+                (want_point, want_score), far = search.search_two(store, view, separation, score=logged)
+                if far is not None:
+                    want_second = (1, far[0], far[1])
+            else:
+                want_point, want_score = search.search(store, view, score=logged)
         except LookupError as error:
             failures.append(f"pass {index}: {error}")
             want_point, want_score = None, None
@@ -343,7 +390,13 @@ def check(folder, log_path):
             failures.append(f"pass {index}: {len(pass_reads)} reads, {len(rtl_scores)} scores")
         if want_point is not None and (best_point, best_score) != (want_point, want_score):
             failures.append(f"pass {index}: best {best_point} {best_score}, model {want_point} {want_score}")
-        print(f"pass {index}: {len(rtl_scores)} points, {cycles} cycles, best {best_point} score {best_score}")
+        if want_point is not None and second != want_second:
+            failures.append(f"pass {index}: second {second}, model {want_second}")
+        line = f"pass {index}: {len(rtl_scores)} points, {cycles} cycles, best {best_point} score {best_score}"
+        if talkers == 2:
+            line += f", separation {separation}, second {second[1]} score {second[2]}" if second[0] else \
+                f", separation {separation}, no second"
+        print(line)
     if any(c > last for c, _, _ in reads):
         failures.append("reads after the last pass")
     if not passes:
@@ -356,7 +409,7 @@ def check(folder, log_path):
 
 def main():
     if sys.argv[1] == "generate":
-        generate(sys.argv[2])
+        generate(sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 1)
         return 0
     return 0 if check(sys.argv[2], sys.argv[3]) else 1
 

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module grid_tb;
+module grid_tb #(
+  parameter int TALKERS = 1
+);
 
   localparam int MAX_WRITES = 4096;
   localparam int MAX_EVENTS = 256;
@@ -26,6 +28,10 @@ module grid_tb;
   logic         grid_done;
   logic [9:0]   best_point;
   logic [23:0]  best_score;
+  logic [5:0]   separation = '0;
+  logic         second_found;
+  logic [9:0]   second_point;
+  logic [23:0]  second_score;
 
   logic [255:0] gcc_writes [MAX_WRITES];
   logic [63:0]  table_words [1024];
@@ -41,7 +47,9 @@ module grid_tb;
   int next_event = 0;
   logic [9:0]  held_point;
   logic [23:0] held_score;
+  logic [9:0]  held_second;
   logic        holding = 1'b0;
+  int          separation_steps;
 
   // the gates open on the low phase, as the kit's latch gate does
   always_latch begin
@@ -59,7 +67,9 @@ module grid_tb;
   assign clk_if = clk & if_open;
   assign clk_grid = {2{clk & grid_open}};
 
-  grid dut (
+  grid #(
+    .TALKERS (TALKERS)
+  ) dut (
     .core_clk   (clk),
     .clk_if     (clk_if),
     .clk_grid   (clk_grid),
@@ -74,8 +84,12 @@ module grid_tb;
     .dt_data    (dt_data),
     .grid_start (grid_start),
     .grid_done  (grid_done),
-    .best_point (best_point),
-    .best_score (best_score)
+    .best_point   (best_point),
+    .best_score   (best_score),
+    .separation   (separation),
+    .second_found (second_found),
+    .second_point (second_point),
+    .second_score (second_score)
   );
 
   always #3.2552 clk = ~clk;
@@ -110,9 +124,10 @@ module grid_tb;
         $display("SCORE %0d %0d %0d", cycle, dut.u_engine.score_point, $signed(dut.u_engine.score));
       end
       if (grid_done) begin
-        $display("DONE %0d %0d %0d %0d", cycle, cycle - pass_start, best_point, $signed(best_score));
+        $display("DONE %0d %0d %0d %0d %0d %0d %0d", cycle, cycle - pass_start, best_point, $signed(best_score),
+                 second_found, second_point, $signed(second_score));
       end
-      if (holding && (best_point !== held_point || best_score !== held_score)) begin
+      if (holding && (best_point !== held_point || best_score !== held_score || second_point !== held_second)) begin
         $display("HOLD_ERROR %0d", cycle);
       end
     end
@@ -147,6 +162,9 @@ module grid_tb;
     end
     if (!$value$plusargs("abort=%d", abort_offset)) begin
       abort_offset = 0;
+    end
+    if ($value$plusargs("separation=%d", separation_steps)) begin
+      separation = 6'(separation_steps);
     end
     $readmemh({folder, "/gcc.hex"}, gcc_writes);
     $readmemh({folder, "/table.hex"}, table_words);
@@ -216,6 +234,7 @@ module grid_tb;
       end
       held_point = best_point;
       held_score = best_score;
+      held_second = second_point;
       step(1);
       holding = 1'b1;
       step(3);

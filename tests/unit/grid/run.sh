@@ -1,16 +1,17 @@
 #!/bin/sh
-# usage: tests/unit/grid/run.sh [rtl folder], from the repository root
+# usage: tests/unit/grid/run.sh [rtl folder [talkers [build folder]]], from the repository root
 set -e
 
 RTL=${1:-rtl}
-BUILD=build/grid/unit/grid
+TALKERS=${2:-1}
+BUILD=${3:-build/grid/unit/grid}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p $BUILD
-python3 tests/unit/grid/cases.py generate $BUILD
+python3 tests/unit/grid/cases.py generate $BUILD $TALKERS
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module grid_tb --Mdir $BUILD/obj -j 4 -o grid_tb \
+  --top-module grid_tb -GTALKERS=$TALKERS --Mdir $BUILD/obj -j 4 -o grid_tb \
   tests/unit/grid/grid_tb.sv \
   $RTL/grid.sv $RTL/gcc_store.sv $RTL/delay_table.sv $RTL/grid_engine.sv $RTL/grid_half.sv \
   $RTL/sram_1p_256x32.sv $RTL/sram_1p_256x64.sv \
@@ -19,10 +20,10 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   > $BUILD/verilator.log
 
 status=0
-while read folder lines events passes abort; do
+while read folder lines events passes abort separation; do
   name=$(basename $folder)
   $BUILD/obj/grid_tb +case=$folder +gcc_lines=$lines +events=$events +passes=$passes +abort=$abort \
-    +verilator+rand+reset+2 +verilator+seed+$(echo $name | cksum | cut -c1-6) > $folder/run.log
+    +separation=$separation +verilator+rand+reset+2 +verilator+seed+$(echo $name | cksum | cut -c1-6) > $folder/run.log
   if python3 tests/unit/grid/cases.py check $folder $folder/run.log > $folder/check.log; then
     echo "$name: pass"
   else

@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: tests/unit/tracker/run.sh [rtl folder], from the repository root
+# usage: tests/unit/tracker/run.sh [rtl folder [build folder]], from the repository root
 set -e
 
 RTL=${1:-rtl}
-BUILD=build/grid/unit/tracker
+BUILD=${2:-build/grid/unit/tracker}
 COUNT=4000
 
 mkdir -p $BUILD
@@ -11,6 +11,10 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --top-module tracker_tb --Mdir $BUILD/obj -j 4 -o tracker_tb \
   tests/unit/tracker/tracker_tb.sv $RTL/tracker.sv \
   > $BUILD/verilator.log
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pair_tb --Mdir $BUILD/pair_obj -j 4 -o pair_tb \
+  tests/unit/tracker/pair_tb.sv $RTL/track_assign.sv $RTL/tracker.sv \
+  > $BUILD/pair_verilator.log
 
 status=0
 for seed in 1 2 3 4 5; do
@@ -23,6 +27,19 @@ for seed in 1 2 3 4 5; do
     status=1
   fi
   sed 's/^/  /' $BUILD/check_$seed.log
+done
+
+# two tracks behind the assignment
+for seed in 1 2 3 4 5; do
+  python3 tests/unit/tracker/pairs.py generate $BUILD/pairs_$seed.hex $COUNT $seed
+  $BUILD/pair_obj/pair_tb +hops=$BUILD/pairs_$seed.hex +count=$COUNT +verilator+rand+reset+2 > $BUILD/pair_run_$seed.log
+  if python3 tests/unit/tracker/pairs.py check $BUILD/pairs_$seed.hex $BUILD/pair_run_$seed.log > $BUILD/pair_check_$seed.log; then
+    echo "pair seed $seed: pass"
+  else
+    echo "pair seed $seed: FAIL"
+    status=1
+  fi
+  sed 's/^/  /' $BUILD/pair_check_$seed.log
 done
 
 if [ $status -eq 0 ]; then
