@@ -83,7 +83,7 @@ early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 SIGNOFF_OUT ?= build/signoff
-UNIT_TESTS := fft512 transform grid tracker front ring
+UNIT_TESTS := fft512 transform grid tracker front ring clocking sram lane
 
 .PHONY: test test-model test-units test-bench bench-signoff
 

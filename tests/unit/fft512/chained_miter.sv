@@ -21,14 +21,25 @@ module fft_miter (
 
   logic started = 1'b0;
 
-  always @($global_clock)
+  always_ff @(posedge clk)
     started <= 1'b1;
 
-  always @(*) begin
+  always_comb begin
     if (!started)
       assume (!rst_n);
-    assert (out_first[0] == out_first[1]);
-    assert (out_bin[0] == out_bin[1]);
+  end
+
+  always_comb begin
+    if (started) begin
+      assert (out_first[0] == out_first[1]);
+      assert (out_bin[0] == out_bin[1]);
+
+      // induction strengthening
+      assert (u_original.since_first == u_mutant.since_first);
+      assert (u_original.output_position == u_mutant.output_position);
+      if (u_original.since_first != '1)
+        assert (u_mutant.chained_q == (u_original.chained ^ ~u_original.since_first[0]));
+    end
   end
 
 endmodule

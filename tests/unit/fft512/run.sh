@@ -4,7 +4,7 @@ set -e
 
 RTL=${1:-rtl}
 SEED=${SEED:-1}
-BUILD=build/fft/unit
+BUILD=${BUILD_DIR:-build/fft/unit}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p $BUILD
@@ -19,3 +19,11 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 
 $BUILD/obj/fft512_tb +vectors=$BUILD/vectors +verilator+rand+reset+2 +verilator+seed+$SEED | tee $BUILD/run.log
 grep -q "FFT512 PASS" $BUILD/run.log
+
+# the chained mutant changes no output, which a proof shows
+BUILD=$BUILD/chained RTL_DIR=$RTL sh tests/unit/fft512/prove_chained.sh > $BUILD/prove_chained.log 2>&1 || {
+  tail -5 $BUILD/prove_chained.log
+  echo "chained proof failed"
+  exit 1
+}
+echo "chained proof: pass"

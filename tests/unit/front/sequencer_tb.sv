@@ -158,6 +158,27 @@ module sequencer_tb;
     previous_grid = enable_grid;
   end
 
+  // gates closed between hops, and in a gated hop all but the tracker's
+  logic idle_before = 1'b0;
+  logic released_before = 1'b0;
+  logic snapshot_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (idle_before && proc_rst_n === 1'b1 && !busy && (enable_if || |enable_lane || |enable_grid)) begin
+      fail($sformatf("gate open between hops: if %b, lanes %b, grid %b", enable_if, enable_lane, enable_grid));
+    end
+    if (released_before && proc_rst_n === 1'b1 && !snapshot_seen && (enable_if || |enable_lane || enable_grid[1])) begin
+      fail($sformatf("gate open in a gated hop: if %b, lanes %b, grid %b", enable_if, enable_lane, enable_grid));
+    end
+    released_before = proc_rst_n === 1'b1 && core_rst_n === 1'b1;
+    idle_before = released_before && !busy;
+    if (proc_rst_n !== 1'b1 || report_we) begin
+      snapshot_seen = 1'b0;
+    end else if (snap_start) begin
+      snapshot_seen = 1'b1;
+    end
+  end
+
   task automatic end_hop(logic [31:0] energy);
     @(posedge clk);
     #0.5;

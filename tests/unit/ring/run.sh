@@ -33,4 +33,13 @@ for permille in 1000 370 66; do
     status=1
   fi
 done
+
+# the core-ready mutant changes no output, which a proof shows
+if (cd "$root" && RTL_DIR="$rtl" BUILD="$build/core_ready" sh tests/unit/ring/core_ready_prove.sh) > "$build/core_ready.log" 2>&1; then
+  echo "core-ready proof: pass"
+else
+  tail -5 "$build/core_ready.log"
+  echo "core-ready proof: FAIL (see $build/core_ready.log)"
+  status=1
+fi
 exit $status
