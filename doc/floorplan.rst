@@ -45,28 +45,35 @@ wedge needs 17.4 um more on each side. Pad.d1R asks for 11.2 um from pad to
 Activ, and the opening is 8.1 um from the I/O cell's Activ in either ring. The run record ``runs/die-ring.rst``
 shows the ring clean by the kit's DRC deck.
 
-For the core that 61% utilization needs (see Utilization) the die is:
+The die is set once, square, from 61% utilization of the scan-inserted cells
+(see Utilization) with this ring:
 
 ==================  ==============  ==============  ==============
-figure              trial           built           minimum ring
+figure              trial           first outline   settled
 ==================  ==============  ==============  ==============
 outside the core    360 um          360 um          309 um
-die side            2,640 um        2,920 um        2,819 um
-die area            6.97 mm2        8.53 mm2        7.95 mm2
-core                1,920 x 1,920   2,199.84 x      2,200.32 x
-                                    2,196.18 um     2,196.18 um
-core area           3.69 mm2        4.83 mm2        4.83 mm2
+die side            2,640 um        2,920 um        2,782 um
+die area            6.97 mm2        8.53 mm2        7.74 mm2
+core                1,920 x 1,920   2,199.84 x      2,163.36 x
+                                    2,196.18 um     2,162.16 um
+core area           3.69 mm2        4.83 mm2        4.68 mm2
 macros              1.612 mm2       1.612 mm2       1.612 mm2
-core less macros    2.075 mm2       3.219 mm2       3.220 mm2
+core less macros    2.075 mm2       3.219 mm2       3.066 mm2
 ==================  ==============  ==============  ==============
 
-The built column is the die of run place-2920-h, with the earlier ring (seal
+The first outline is that of run place-2920-h, with the earlier ring (seal
 ring offset 70 um, core ring 10 um wide, 4 um apart, 6 um from the core, 10 um
-from the I/O cells). The minimum ring column is run die-ring, 2 x 309.12 um
-plus the 2,199.84 um core, rounded up to the 1 um I/O site.
-
-The trial die does not hold the first synthesis (run trial-2640), and the die
-as built exceeds the 7 mm2 of the requirements. See Utilization.
+from the I/O cells). The settled die holds the core that 1.868 mm2 of
+scan-inserted cells need at 61%, 1.868 / 0.61 + 1.612 = 4.675 mm2, and
+2,782 um is the smallest whole side whose core, rounded down to the site and
+row grids, is at least that large (2,781 um gives 4.667 mm2). It exceeds the
+7 mm2 of the requirements by 0.74 mm2. A 7 mm2 die (2,645 um) leaves a core of
+4.11 mm2 inside this ring, which at 61% holds 1.524 mm2 of scan-inserted
+cells, 18% less than the design has. The three attempts at the gap are in the
+run records die-scan (delay lines as scan segments, taken), die-ring (the ring
+at the kit's minimum, taken) and die-arith (the lanes' arithmetic, 0.8%, not
+taken). What remains is the cell area of the two lanes, 81% of the total, and
+the kit's macros, 0.27 mm2 over the requirements' estimate.
 
 Pads are placed evenly along each side, in the order of the pad table in
 ``flow/settings.tcl``, with corner cells, I/O fillers and a bond pad on every
@@ -96,16 +103,16 @@ back to back. An MX row has its pins on its north edge, an R0 row on its south
 edge.
 
 ===  ===========  ===========  ============================================  ========  =========
-row  orientation  pins toward  macros, west to east                          width     y (2,920)
+row  orientation  pins toward  macros, west to east                          width     y (2,782)
 ===  ===========  ===========  ============================================  ========  =========
-1    MX           band A       FB0 (256x48), DT0 (256x64), GCC0 (256x32)     1,807.7   362.88
-2    R0           band A       FB1, DT1, GCC1                                1,807.7   616.14
-3    MX           lane 0       DL0a, DL0b (2P 256x32)                        1,410.8   740.88
-4    R0           lane 0       SS0, SS1 (256x64)                             1,574.1   1,334.34
-5    MX           lane 1       SS2, SS3                                      1,574.1   1,459.08
-6    R0           lane 1       DL1a, DL1b                                    1,410.8   2,033.64
-7    MX           band B       FB2, DT2, GCC2                                1,807.7   2,177.28
-8    R0           band B       FB3, DT3, GCC3                                1,807.7   2,438.10
+1    MX           band A       FB0 (256x48), DT0 (256x64), GCC0 (256x32)     1,807.7   309.96
+2    R0           band A       FB1, DT1, GCC1                                1,807.7   559.44
+3    MX           lane 0       DL0a, DL0b (2P 256x32)                        1,410.8   684.18
+4    R0           lane 0       SS0, SS1 (256x64)                             1,574.1   1,262.52
+5    MX           lane 1       SS2, SS3                                      1,574.1   1,387.26
+6    R0           lane 1       DL1a, DL1b                                    1,410.8   1,946.70
+7    MX           band B       FB2, DT2, GCC2                                1,807.7   2,090.34
+8    R0           band B       FB3, DT3, GCC3                                1,807.7   2,351.16
 ===  ===========  ===========  ============================================  ========  =========
 
 The floorplan script finds each macro by its master and by the path of its
@@ -125,16 +132,16 @@ sample writer, register file) 0.3. A weight under 0.3 would leave band A
 narrower than the 100 um that the pins of six macros need.
 
 =========  =======================================  ==================
-band       between                                  height (2,920)
+band       between                                  height (2,782)
 =========  =======================================  ==================
-A          rows 1 and 2                             134.5 um
-lane 0     rows 3 and 4                             456.5 um
-lane 1     rows 5 and 6                             455.8 um
+A          rows 1 and 2                             130.7 um
+lane 0     rows 3 and 4                             441.4 um
+lane 1     rows 5 and 6                             440.7 um
 B          rows 7 and 8                             142.0 um
 =========  =======================================  ==================
 
-East of the rows a column of logic joins all bands: 392 um wide beside rows 1,
-2, 7 and 8, 626 um beside rows 4 and 5 and 789 um beside rows 3 and 6. Signals
+East of the rows a column of logic joins all bands: 356 um wide beside rows 1,
+2, 7 and 8, 589 um beside rows 4 and 5 and 753 um beside rows 3 and 6. Signals
 between bands run there, since the macros block Metal1 to Metal4 and Metal5
 runs only east and west.
 
@@ -209,23 +216,23 @@ Utilization is the standard-cell area of the scan-inserted netlist, before
 placement buffering, over the core area less the macro footprints. The first
 synthesis (run synth-first) has 1.703 mm2 of cells, and the scan swap adds
 14.5 um2 to each of 18,306 registers, 0.266 mm2, for 1.969 mm2. Since the FFT
-delay lines became scan segments (see Scan), the current netlist's 1.714 mm2
-of cells take the swap on 10,785 of its 18,465 registers and come to
-1.871 mm2 (run die-scan). At 61% that needs 4.68 mm2 of core and a 2,883 um
-die (8.31 mm2), which is still over 7 mm2.
+delay lines became scan segments (see Scan) and the grid's duplicate delay word
+went, the netlist's 18,417 registers take the swap on 10,737 of them, and the
+scan-inserted cells come to 1.868 mm2 (run flow3, stage scan swap).
 
-==============================  ===========  ==================
-figure                          trial        as built
-==============================  ===========  ==================
-core less macros                2.075 mm2    3.219 mm2
-cells at 61%                    1.266 mm2    1.964 mm2
-scan-inserted cells             1.969 mm2    1.969 mm2
-utilization                     94.9%        61.2%
-placed cells, place-2920-b      (none)       2.048 mm2 (63.6%)
-==============================  ===========  ==================
+==============================  ===========  ==============  ==============
+figure                          trial        first outline   settled
+==============================  ===========  ==============  ==============
+core less macros                2.075 mm2    3.219 mm2       3.066 mm2
+cells at 61%                    1.266 mm2    1.964 mm2       1.870 mm2
+scan-inserted cells             1.969 mm2    1.969 mm2       1.868 mm2
+utilization                     94.9%        61.2%           60.9%
+placed cells                    (none)       2.048 mm2       1.951 mm2
+                                             (63.6%)         (63.6%)
+==============================  ===========  ==============  ==============
 
-The die as built is sized from 61%: 1.969 / 0.61 + 1.612 = 4.84 mm2 of core,
-2,200 um square, 2,920 um of die.
+The placed figures are those of runs place-2920-b and flow3 after detailed
+placement.
 
 The final revision keeps the base core. Its additions come to
 dA = 0.085 mm2 of scan-inserted cells at synthesis, mostly the grid engine's
@@ -235,11 +242,10 @@ revision's utilization on the requirement's basis is
 
     U2 = (A + dA) / (core area - macros) = U (1 + dA / A)
 
-For a base at 61% with A = 1.871 mm2 that is 63.8%, and for the as-built
-figures above (61.2%, 1.969 mm2) also 63.8%. This is the figure that the
+For the settled die, with A = 1.868 mm2 and U = 60.9%, that is 63.7%. This is the figure that the
 requirement's "about 66% after the final drop" bounds. The 8% of logic that
 the requirements allow would give 61% x 1.08 = 65.9%. Placement buffering
-multiplies the cell area by about 1.04 (2.048 / 1.969 in place-2920-b), so the
+multiplies the cell area by about 1.04 (1.951 / 1.868 in flow3), so the
 final revision places at about 1.04 U2 = 66.4%, and 8% more logic would place
 at about 68.5%. The grid engine and the trackers stay in the south-east column,
 and the register file in the north-east column.
