@@ -16,7 +16,7 @@ DIE_SIZE ?= 2782
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_SETTINGS := flow/settings.tcl flow/macros.tcl $(LAYOUT_HOOKS)
+FLOW_SETTINGS := flow/settings.tcl flow/macros.tcl $(LAYOUT_HOOKS) $(if $(filter 2,$(TALKERS)),flow/regions_dual.tcl)
 
 export BUILD DIE_SIZE TALKERS THREADS PLATFORM KIT TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF SRAM_LEFS SLOW_LIBS
 export NETLIST := $(BUILD)/synth/$(TOP).v
@@ -106,6 +106,28 @@ bench-signoff:
 test: test-model test-units test-bench
 
 ci: test-model test-units bench-signoff flow check-floorplan early route eco route-check equiv xcheck scan-sim
+
+# Both revisions from a clean checkout to GDS, each with the whole sign-off run and the checks of our own. A
+# failing check does not stop the others; the target fails at the end if any failed.
+DUAL_BUILD := build/dual
+OWN_CHECKS := check-floorplan route-check clock-report scan-sim equiv grid-em
+
+.PHONY: signoff signoff-base signoff-dual
+
+signoff: signoff-base signoff-dual
+
+signoff-base:
+	$(MAKE) gds routed-picture
+	signoff run signoff/arnprior.toml --out $(SIGNOFF_OUT)/arnprior; echo $$? > $(BUILD)/signoff.status
+	$(MAKE) -k $(OWN_CHECKS) xcheck idle-ratio; echo $$? >> $(BUILD)/signoff.status
+	@! grep -qv '^0$$' $(BUILD)/signoff.status
+
+signoff-dual:
+	$(MAKE) gds routed-picture TALKERS=2 BUILD=$(DUAL_BUILD)
+	signoff run signoff/arnprior_dual.toml --out $(SIGNOFF_OUT)/arnprior_dual; echo $$? > $(DUAL_BUILD)/signoff.status
+	$(MAKE) -k $(OWN_CHECKS) TALKERS=2 BUILD=$(DUAL_BUILD) VERIFY=$(DUAL_BUILD)/verify EQUIV=$(DUAL_BUILD)/equiv \
+	  GRID_EM_RUN=$(SIGNOFF_OUT)/arnprior_dual; echo $$? >> $(DUAL_BUILD)/signoff.status
+	@! grep -qv '^0$$' $(DUAL_BUILD)/signoff.status
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -132,6 +132,10 @@ set place_regions {
     cells {{u_core/u_grid/}}
   }
 }
+# the final revision places its added units by a table of its own, so the base stays as it is
+if {[info exists ::env(TALKERS)] && $::env(TALKERS) == 2} {
+  source flow/regions_dual.tcl
+}
 
 # clock tree
 # The skew bound keeps each SRAM and its read registers on one leaf level.

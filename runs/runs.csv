@@ -21,3 +21,8 @@ signoff-full-1,whole sign-off,0.031,0.00,0.129,0,0,2.155 cells,"every check; fai
 signoff-fix-1,sign-off crossings and rtl,,,,,,,"crossings pass with the two entries removed; rtl with [[retimed]] stops, since random cycles never start a hop"
 signoff-routing-1,sign-off routing,,,,0,0,,"copy of signoff-full-1's DEF with the signal ports on the bond pads' Metal5: routing 6 of 6"
 signoff-flow2-1,sign-off routing and lvs,,,,0,0,,"layout rebuilt by make from commit 144c4e0 with the signal ports on Metal5 in the final stage: routing 6 of 6, lvs 27 of 27"
+die-scan,detailed placement,-0.15,-0.26,-0.65 (ideal clocks),19,not run,1.952 cells,"delay lines as scan segments: 10,785 of 18,465 flip-flops swapped, 1.871 mm2 scan-inserted, die at 61% 2,883 um (8.31 mm2)"
+die-ring,detailed placement,-0.43,-2.27,-0.63 (ideal clocks),0,"ring clips: 0 outside Pad.fR",2.072 cells,"die 2,819 um (7.95 mm2), 309 um a side at the kit's minimum; core of place-2920-h"
+die-arith,detailed placement,0.00,0.00,-0.62 (ideal clocks),,not run,1.963 scan-inserted (1.698 cells),"cross-spectrum sums before the register: 18,233 registers (-184), derived die 2,918 um; not taken"
+clock-insertion-1,detailed routing,0.134,0,0.048,0,0,,"flow2 placement; tree: root buf_16, buf_4 to buf_16, repeaters 1,500 um apart; core_clk insertion 2.525 ns, skew 0.313 ns at slow with port nets unextracted (3.110 ns on flow2)"
+flow3,ECO,0.219,0.00,0.048,0,0,2.031 cells,"die 2,782 um (7.74 mm2), 1.868 mm2 scan-inserted at 60.9%; sign-off slack and electrical pass; core_clk insertion 2.688 ns, skew 0.231 ns at slow"
