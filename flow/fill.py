@@ -123,6 +123,19 @@ def place_arrays(cell_index, boxes, step_x, step_y):
     return count
 
 
+def free_form(pieces, space):
+    # Two pieces cut from one free area can face each other across a neck narrower than the filler's width. Such
+    # places are cut back by a space, the pieces opened to the filler's width again, and any piece still too near
+    # another or too narrow is dropped.
+    half_width = um(0.5)
+    # markers are widened by a grid step, since a corner-to-corner marker has no area
+    near = pieces.space_check(space).polygons(um(0.01))
+    pieces = (pieces - near.sized(space)).sized(-half_width).sized(half_width) & pieces
+    pieces = pieces.merged()
+    faults = pieces.space_check(space).polygons(um(0.01)) + pieces.width_check(um(1.0)).polygons(um(0.01))
+    return pieces - pieces.interacting(faults)
+
+
 def fill_cell(name, shapes):
     cell = layout.create_cell(name)
     for (number, datatype), box in shapes:
@@ -164,6 +177,9 @@ PASSES = {
     "Metal2": 3,
     "Metal3": 3,
 }
+# Metal2 still falls short of MxFil.h in some windows over the lanes, so what the grids leave and is at least the
+# filler's width is filled with polygons of its own shape.
+FREE_FORM = {"Metal2"}
 
 
 for name, number in METALS.items():
@@ -201,6 +217,12 @@ for name, number in METALS.items():
         processor.var(f"grid{index}", grids[index])
         script += f" var shapes{index} = grid{index}.moved(x, y).inside(free); _output(placed{index}, shapes{index}, false);"
         script += f" free = free - shapes{index}.sized(space);"
+    rest = db.Region()
+    if name in FREE_FORM:
+        # A piece keeps a space inside its tile, so it keeps that space from whatever the next tile fills.
+        processor.output("rest", rest)
+        processor.var("half_width", um(0.5))
+        script += " var room = free & _tile.sized(-space); _output(rest, room.sized(-half_width).sized(half_width) & room, false);"
     processor.queue(script)
     processor.execute(f"fill {name}")
 
@@ -210,6 +232,11 @@ for name, number in METALS.items():
         if (width, height) not in cells:
             cells[width, height] = fill_cell(f"{name}_{len(cells)}_FILL_CELL", [((number, FILLER), db.Box(0, 0, width, height))])
         area += place_arrays(cells[width, height], placed[index], step_x, step_y) * width * height
+    if not rest.is_empty():
+        rest = free_form(rest.merged(), space)
+        top.shapes(layout.layer(number, FILLER)).insert(rest)
+        area += rest.area()
+        log(f"{name}: {rest.count()} free-form pieces, {rest.area() * dbu * dbu / 1e6:.3f} mm2")
     log(f"{name}: {area * dbu * dbu / 1e6:.3f} mm2 of fill")
 
 options = db.SaveLayoutOptions()
