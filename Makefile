@@ -77,7 +77,8 @@ PLACED_DEF ?= $(BUILD)/placed.def
 check-floorplan: $(BUILD)/6_detail_place.odb
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --macros flow/macros.tcl \
-	  --lef $(TECH_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) --cell-lef $(CELL_LEF) --report $(BUILD)/reports/floorplan_check.txt
+	  --lef $(TECH_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) --cell-lef $(CELL_LEF) --report $(BUILD)/reports/floorplan_check.txt \
+	  $(if $(filter 2,$(TALKERS)),--utilization-limit 0.69)
 
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def

@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--utilization-limit", type=float, help="placed utilization limit in place of the settings'")
     arguments = parser.parse_args()
 
     faults = []
@@ -198,6 +199,8 @@ def main():
     halo_x = float(tcl_value(settings, "macro_halo_x"))
     halo_y = float(tcl_value(settings, "macro_halo_y"))
     utilization_limit = float(tcl_value(settings, "utilization_limit"))
+    if arguments.utilization_limit is not None:
+        utilization_limit = arguments.utilization_limit
     pad_sides = dict(zip(*[iter(tcl_words(tcl_braced(settings, "pad_sides")))] * 2))
     pad_sides = {side: tcl_words(names.strip("{}")) for side, names in pad_sides.items()}
     chain_words = tcl_words(tcl_braced(settings, "scan_chains"))
