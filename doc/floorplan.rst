@@ -242,13 +242,23 @@ revision's utilization on the requirement's basis is
 
     U2 = (A + dA) / (core area - macros) = U (1 + dA / A)
 
-For the settled die, with A = 1.868 mm2 and U = 60.9%, that is 63.7%. This is the figure that the
-requirement's "about 66% after the final drop" bounds. The 8% of logic that
+For the settled die, with A = 1.868 mm2 and U = 60.9%, that is 63.7%. This
+is the figure that the requirement's "about 66% after the final drop" bounds. The 8% of logic that
 the requirements allow would give 61% x 1.08 = 65.9%. Placement buffering
 multiplies the cell area by about 1.04 (1.951 / 1.868 in flow3), so the
 final revision places at about 1.04 U2 = 66.4%, and 8% more logic would place
-at about 68.5%. The grid engine and the trackers stay in the south-east column,
-and the register file in the north-east column.
+at about 68.5%. Run place-dual placed it at 66.5%.
+
+The final revision keeps the base's die, pads, macro rows, power grid and
+clock structure, and changes only the placement regions
+(``flow/regions_dual.tcl``, read when ``TALKERS`` is 2). With the base's regions
+its grid engine logic and second tracker would fill the grid region to 143%.
+The grid region therefore also takes the east column beside row 3 beyond
+380 um, which lane 0 gives up, the delay-table word registers join band A
+beside their macros, the second report joins the register file's side of
+band B, and the east column beside rows 4 and 5 grows 80 um westward for both
+trackers and the track assignment. Every region then stands at or under 80%
+at global placement (run place-dual).
 
 The floorplan check (``make check-floorplan``) holds the placed design to the
 row table, the halos, the pad sides, the core ring (both nets on every side, at
