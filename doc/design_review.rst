@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 plan now carries (or why there is none) and the test or run that covers it.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S4 from a
-second one, and rows D1 to D12 from the review of the final revision's plan. Whether a test has passed is recorded in the testbench and run
+second one, rows D1 to D12 from the review of the final revision's plan, and
+rows S5 to S19 from the review of the scan segments. Whether a test has passed is recorded in the testbench and run
 records, not here.
 
 First review
@@ -275,3 +276,142 @@ Final revision
      - Handled with the base die, and listed in pending while it exceeds
        7 mm2.
      - base floorplan and die runs
+
+Scan segments
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S5
+     - A 1 shifted through ``CONTROL[0]`` would assert the soft reset and
+       clear the lanes and the sequencer in mid-shift.
+     - none
+     - None needed. The soft reset is registered in the sequencer, and
+       ``test_mode`` selects ``rst_n`` as the processing reset, so no
+       shifted bit reaches a reset pin.
+     - ``make scan-sim`` (every chain shifted with ``test_mode`` high)
+   * - S6
+     - ``scan_en`` OR ``test_mode`` drives SCE of all five clock gates, so
+       every gate is open in capture. A stuck-at on an enable net from the
+       sequencer to a GATE pin passes every pattern.
+     - test escape
+     - Open, an RTL change not made in this revision: SCE from ``scan_en``
+       alone. The gate pins are stated in the floorplan chapter, and
+       synthesis adds no other gate (five in the routed netlist).
+     - not covered
+   * - S7
+     - A buffer on a segment link before the stitch would end the segment
+       early and leave its later line flip-flops on no chain.
+     - none
+     - None needed. The stitcher runs on the global placement, which adds no
+       cell, and stops if a plain flip-flop is not reached. The shift
+       simulation traces through buffers and fails unless every flip-flop
+       of the netlist is on a chain.
+     - ``make scan-sim``, seen to fail with one flip-flop added to the
+       netlist and with one removed from the description; shift simulation
+       of the routed netlist
+   * - S8
+     - After clock buffering a segment spans several clock nets, so a later
+       query by clock net finds shorter segments.
+     - none
+     - None needed. The swap, the stitcher and the floorplan check run
+       before the clock tree, and later checks trace data pins only. The
+       final revision is rebuilt from synthesis.
+     - swap log (384 segments, 7,680 plain flip-flops); floorplan check
+   * - S9
+     - Skew between adjacent line flip-flops could fail hold on every link
+       and cost 7,680 delay cells.
+     - none
+     - None needed. Links are timed and repaired like any path. The base
+       needed 966 hold buffers on 873 of the 7,680 links, under 1% of the
+       cells.
+     - sign-off hold in ``func`` and ``shift`` at every corner; shift
+       simulation of the routed netlist
+   * - S10
+     - With cuts only between elements of up to 64 flip-flops, two chains
+       can differ by about 128, not by one segment.
+     - wording
+     - The cut rule and the bound are stated: a ``core_clk`` chain is within
+       65 flip-flops of a sixth of the domain. No check holds a tighter
+       limit.
+     - stitch log (3,004 to 3,021 in the base)
+   * - S11
+     - Macro read data is unknown in capture, and the plan named no X source.
+     - undocumented behaviour
+     - Every wrapper registers its read data with no logic in between, so
+       the logic after the macros is fed from scan flip-flops. The read
+       registers are the X sources, and the logic that drives the macro
+       inputs is observed only through the macros. Stated, not counted.
+     - not covered
+   * - S12
+     - Pulsing all three clocks in one capture races across the crossings,
+       and ``tdm_bclk`` and ``ring_clk`` paths are not timed at 40 ns.
+     - undocumented behaviour
+     - One domain is pulsed per capture, at least 244.14 ns (``tdm_bclk``)
+       or 100 ns (``ring_clk``) after the last shift edge. No capture mode
+       is added to the constraints.
+     - not covered, no capture patterns in this revision
+   * - S13
+     - The chain description does not state its order, pads, plain
+       flip-flops or inversions, and it is not handed off.
+     - hand-off gap
+     - The format is stated in the floorplan chapter. Handing off the file
+       or a ScanDEF needs a flow change and is open.
+     - ``make scan-sim`` holds the netlist to the description; hand-off not
+       covered
+   * - S14
+     - ``scan_en`` is called static but changes for every capture, the test
+       settings are not given, and no mode times the ``scan_en`` tree.
+     - undocumented behaviour
+     - A test-setup table and the ``scan_en`` settling rule (one shift
+       period from a capture edge) are in the floorplan chapter, and the
+       pin table is corrected. The scan pins already have 16 ns budgets in
+       the shift constraints. Timing of the ``scan_en`` tree stays open.
+     - sign-off timing in ``shift`` for ``scan_in`` and ``scan_out``;
+       ``scan_en`` not covered
+   * - S15
+     - New flip-flops of the final drop would stay off the chains if the
+       drop were an ECO.
+     - none
+     - None needed. The final revision is a full rebuild by the same flow,
+       swap and stitch included, and is shifted with its own description.
+     - ``make signoff-dual`` (``scan-sim``)
+   * - S16
+     - The serpentine starts at the south edge, but the scan pads are on the
+       north, so the chain ends need long leads.
+     - none
+     - Accepted. The base's leads are up to about 3.9 mm, 34 mm in all, and
+       are routed and timed like any net.
+     - detailed routing without overflow; sign-off timing in ``shift``
+   * - S17
+     - "The plain flip-flops are untouched" reads as if the line flip-flops
+       hold in capture.
+     - wording
+     - Corrected: each segment moves one place and its head takes the
+       butterfly result.
+     - not covered, no capture patterns in this revision
+   * - S18
+     - Six of the eight chains end on a flip-flop without a reset, so
+       ``scan_out`` is unknown after reset. The reset check on the routed
+       netlist fails (``scan_out`` 0xx0xxxx), while ``make xcheck`` runs
+       before stitching, where ``scan_out`` is tied low.
+     - check gap
+     - Open, a flow or test change not made in this revision: end every
+       chain on a flip-flop with a reset, or leave ``scan_out`` out of the
+       reset check. The interface chapter states it.
+     - reset check on the routed netlist, failing
+   * - S19
+     - The plan routes signals on Metal2 to Metal5, the requirements on
+       Metal1 to Metal5.
+     - wording
+     - The router's tracks are on Metal2 to Metal5 and it reaches the cell
+       pins on Metal1, so signals use Metal1 to Metal5. The floorplan
+       chapter is corrected.
+     - floorplan check (routing layers)

@@ -275,44 +275,117 @@ each one after the first is driven by the Q of the one before and has no other
 load, so the run already shifts through its functional path. The FFT delay
 lines (``g_flops.line`` in the butterfly stages of span 2 to 64) are taken as
 segments. Each bit lane of a stage is headed by the stage's store register,
-followed by 1 to 63 line flip-flops, 7,680 in the two lanes.
+followed by 1 to 63 line flip-flops, 7,680 in the two lanes. The line
+flip-flops have no reset.
 
 After the floorplan every flip-flop outside a segment and every segment head
-is replaced by its scan twin, with its scan enable on the core side of the
+is replaced by its scan twin, with its scan enable (SCE) on the core side of the
 ``scan_en`` pad. The line flip-flops stay plain. The swap finds the links by
 query on the database and stops if a flip-flop named by ``scan_segment_cells``
 in the flow settings has no link from a flip-flop of its own stage. The 897
 other links (pipeline delays, synchronizers, read registers) keep their scan
 flip-flops.
 
-After global placement the stitcher finds the segments again from each scan
-flip-flop's Q. The scan elements, single flip-flops and segments, are sorted
-by clock domain (traced from each clock pin back to its pad), then in a
-serpentine over 40 um stripes from south to north by the place of their
-heads. Each domain is cut between elements into chains of equal flip-flop
-counts: six on ``core_clk``, one on ``tdm_bclk``, one on ``ring_clk``. The
-six ``core_clk`` chains therefore differ by up to one segment (64
-flip-flops). A synchronizer's first stage is always followed by its second, so
-no chain ends on it. Each chain starts at its ``scan_in`` pad, enters each
-element at the head's scan input and leaves it at the last flip-flop's Q, and
-ends at its ``scan_out`` pad, whose tie cell is removed. The stitcher adds no
-cell, so the links inside a segment stay as synthesized.
+Every query that finds segments by their clock net runs before the clock tree
+is built: the swap, the stitcher and the floorplan check. Synthesis leaves each
+gated clock as one net. Later checks trace the chains through data pins only.
 
-The stitcher writes the chains to ``scan_chains.txt`` in the build folder: a
-line ``chain N CLOCK LENGTH`` per chain, then one line per element with its
-flip-flops, head first. The shift simulation (``make scan-sim``) holds the
-stitched netlist to that description flip-flop by flip-flop, then shifts every
-chain end to end.
+Test controls
+~~~~~~~~~~~~~
 
-In shift mode ``scan_en`` opens every clock gate, so the line flip-flops on
-the lane clocks shift with their heads. With ``scan_en`` low the heads take
-their D input and the plain flip-flops are untouched, so the function is that
-of the synthesized netlist. A segment link is a functional path with the same
-hold check in both modes, and placement repair may buffer it like any other
-net.
+``test_mode`` selects ``rst_n`` directly as the reset of every domain and of
+the processing logic, in place of the synchronizer outputs and of the
+registered soft reset. No shifted value can then reset a flip-flop, including
+a 1 in ``CONTROL[0]`` or a 0 in a synchronizer stage. The five clock gates
+(``sg13g2_slgcp_1``, the interfaces, each lane and each grid half) take the
+functional enable from the sequencer on GATE and ``scan_en`` OR ``test_mode``
+on SCE. Synthesis adds no other clock gate.
+
+=============================================  ===========  ================
+pin                                            shift        capture
+=============================================  ===========  ================
+``test_mode``                                  1            1
+``scan_en``                                    1            0
+``rst_n``                                      1            1
+``tdm_data``, ``tdm_fsync``, ``ring_in``       any          pattern value
+clocks                                         25 MHz, all  one pulse of one
+                                               together     clock
+=============================================  ===========  ================
+
+Because SCE sees ``test_mode``, every gate stays open in capture, and the
+enable nets from the sequencer to the GATE pins are not tested by scan.
+
+In capture every scan flip-flop takes its D input. The line flip-flops are
+clocked as in function, so each segment moves one place and its head takes the
+butterfly result. A capture pulses one clock domain only, since the crossings
+between domains have no hold relation. The capture paths are timed only in
+``func``, so the capture edge follows the last shift edge by at least the
+functional period of its clock (244.14 ns on ``tdm_bclk``, 100 ns on
+``ring_clk``). ``core_clk`` captures at the shift period. ``scan_en`` must change at least one shift period
+before the capture edge and again at least one after it, because neither mode
+times the ``scan_en`` tree.
+
+The 20 macros are neither on the chains nor bypassed. Every read register
+captures the read data of its macro, which is unknown to a pattern, and the
+logic that drives macro addresses, data and enables is observed only through
+the macros. That logic has not been counted.
+
+Chains
+~~~~~~
+
+After global placement, before any repair buffer is added, the stitcher finds
+the segments again from each scan flip-flop's Q. It stops if the plain
+flip-flops that it reaches are fewer than the plain flip-flops in the design.
+The scan elements, single flip-flops and segments, are sorted by clock domain
+(traced from each clock pin back to its pad), then in a serpentine over 40 um
+stripes from south to north by the place of their heads. A synchronizer's
+first stage is always followed by its second, so no chain ends on it.
+
+Each domain is cut between elements into chains of equal flip-flop counts: six
+on ``core_clk``, one on ``tdm_bclk``, one on ``ring_clk``. A cut falls before
+the first element whose middle lies at or beyond an even share of the domain,
+and it lies within 32 flip-flops of that share, the step past a synchronizer
+included. A ``core_clk`` chain is therefore within 65 flip-flops of a sixth of
+the domain. The base's chains hold 3,004 to 3,021 flip-flops.
+
+Chain N runs from pad ``scan_in[N]`` to pad ``scan_out[N]``. It enters each
+element at the head's scan input (SCD) and leaves it at the last flip-flop's
+Q. The stitcher adds no cell and no inversion, and the tie cell of the
+``scan_out`` pad is removed. Because the serpentine starts at the south edge,
+the leads from the north pads to the chain ends are long. In the base they
+measure up to about 3.9 mm from pad to chain end, and 34 mm over all 16 leads.
+They are ordinary nets for repair, routing and shift-mode timing.
+
+Six of the eight chains in the base end on a flip-flop without a reset, so
+``scan_out`` on those chains is unknown after reset until the first shift.
+
+The stitcher writes the chains to ``scan_chains.txt`` in the build folder.
+Each chain starts with a line ``chain N CLOCK LENGTH``, followed by one line
+per element with its flip-flop instance names. Lines and names run in shift
+order from ``scan_in[N]`` to ``scan_out[N]``, and the first name of an element
+is its head, the only scan flip-flop in it. The bit at ``scan_in[N]`` before
+the first shift edge is held by the last flip-flop listed after LENGTH edges
+and is then at ``scan_out[N]``. The file is not among the hand-off views.
+
+Checks
+~~~~~~
+
+The shift simulation (``make scan-sim``) traces every chain of the stitched
+netlist through buffers and inverters, holds it to the description flip-flop
+by flip-flop, and fails unless every flip-flop of the netlist is on a chain.
+It then shifts every chain end to end, with all clocks together and with each
+clock alone.
+
+A segment link and the link between two elements are data paths like any
+other, and placement repair and hold repair may buffer them. Hold on every link
+is covered by the sign-off timing in the ``func`` and ``shift`` modes at every
+corner, with extracted parasitics and OCV. In the base's routed netlist hold
+repair put 966 buffers on 873 of the 7,680 segment links, and the shift
+simulation passes through them.
 
 Routing layers
 --------------
 
-Signals and clocks are routed on Metal2 to Metal5. TopMetal1 and TopMetal2
-carry only the power grid.
+Signals and clocks are routed on Metal1 to Metal5. The router lays its tracks
+on Metal2 to Metal5 and reaches the cell pins on Metal1. TopMetal1 and
+TopMetal2 carry only the power grid.
