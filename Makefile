@@ -96,6 +96,9 @@ test-units:
 	  echo "unit test $$unit"; \
 	  bash tests/unit/$$unit/run.sh > build/unit_$$unit.log 2>&1 || { tail -30 build/unit_$$unit.log; echo "unit test $$unit failed"; exit 1; }; \
 	done
+	@echo "unit test grid, final revision"
+	@TALKERS=2 BUILD_DIR=build/unit/grid_dual bash tests/unit/grid/run.sh > build/unit_grid_dual.log 2>&1 || \
+	  { tail -30 build/unit_grid_dual.log; echo "unit test grid, final revision, failed"; exit 1; }
 
 test-bench:
 	bash tests/bench/run.sh

@@ -157,10 +157,13 @@ def make_case(name, seed):
     passes = 2
     abort = 0
 
+    late_abort = name == "late_abort"
     if name == "abort":
         name = "random"
         passes = 3
         abort = 1000
+    elif late_abort:
+        name = "two_talkers"
 
     if name == "random":
         store = random_gcc(rng)
@@ -222,6 +225,11 @@ def make_case(name, seed):
     else:
         raise ValueError(name)
 
+    if late_abort:
+        # the processing reset comes after the entry scan has found a second point
+        passes = 2
+        abort = 1950
+
     return {"store": store, "table": table, "events": events, "passes": passes,
             "lines": gcc_lines(rng, store), "abort": abort}
 
@@ -232,7 +240,8 @@ CASES = [("random", 1), ("peak", 2), ("edge_low", 3), ("edge_high", 4), ("ties",
 # the final revision: every case above at SEPARATION 0, then these
 DUAL_CASES = [("random", 11, 9), ("random", 12, 40), ("ties", 13, 8), ("peak", 14, 1), ("peak", 15, 4),
               ("edge_low", 16, 61), ("edge_high", 17, 33), ("peak_ties", 18, 16), ("two_talkers", 19, 16),
-              ("two_talkers", 20, 31), ("row_start", 21, 61), ("row_start", 22, 3), ("row_start", 23, 12)]
+              ("two_talkers", 20, 31), ("row_start", 21, 61), ("row_start", 22, 3), ("row_start", 23, 12),
+              ("late_abort", 24, 16)]
 
 
 def generate(folder, talkers=1):
@@ -312,7 +321,7 @@ def check(folder, log_path):
             elif kind == "ABORT":
                 aborts.append(int(fields[1]))
                 scores = []
-            elif kind in ("HOLD_ERROR", "TIMEOUT"):
+            elif kind in ("HOLD_ERROR", "RESET_ERROR", "TIMEOUT"):
                 failures.append(line.strip())
             elif kind == "END":
                 ended = True

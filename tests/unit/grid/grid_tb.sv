@@ -49,6 +49,7 @@ module grid_tb #(
   logic [23:0] held_score;
   logic [9:0]  held_second;
   logic        holding = 1'b0;
+  logic        fresh = 1'b1;
   int          separation_steps;
 
   // the gates open on the low phase, as the kit's latch gate does
@@ -99,6 +100,15 @@ module grid_tb #(
     cycle <= cycle + 1;
   end
 
+  // no pass started since the processing reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (grid_start) begin
+      fresh <= 1'b0;
+    end
+  end
+
   // nothing is logged before the reset has acted
   always @(posedge clk) begin
     if (core_rst_n) begin
@@ -126,6 +136,9 @@ module grid_tb #(
       if (grid_done) begin
         $display("DONE %0d %0d %0d %0d %0d %0d %0d", cycle, cycle - pass_start, best_point, $signed(best_score),
                  second_found, second_point, $signed(second_score));
+      end
+      if (fresh && (second_found || second_point != '0 || second_score != '0)) begin
+        $display("RESET_ERROR %0d %0d %0d %0d", cycle, second_found, second_point, $signed(second_score));
       end
       if (holding && (best_point !== held_point || best_score !== held_score || second_point !== held_second)) begin
         $display("HOLD_ERROR %0d", cycle);

@@ -1,10 +1,10 @@
 #!/bin/sh
-# usage: tests/unit/grid/run.sh [rtl folder [talkers [build folder]]], from the repository root
+# usage: [RTL_DIR=dir] [TALKERS=n] [BUILD_DIR=dir] tests/unit/grid/run.sh [rtl folder [talkers [build folder]]], from the repository root
 set -e
 
-RTL=${1:-rtl}
-TALKERS=${2:-1}
-BUILD=${3:-build/grid/unit/grid}
+RTL=${1:-${RTL_DIR:-rtl}}
+TALKERS=${2:-${TALKERS:-1}}
+BUILD=${3:-${BUILD_DIR:-build/grid/unit/grid}}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p $BUILD

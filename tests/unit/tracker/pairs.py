@@ -1,6 +1,7 @@
 """Hop sequences for the two-track testbench, and the check of its log against the model.
 
     pairs.py generate FILE COUNT SEED
+    pairs.py directed FILE
     pairs.py check FILE LOG
 """
 
@@ -73,6 +74,23 @@ def generate(path, count, seed):
         out.writelines(lines)
 
 
+def directed(path):
+    """One valid candidate between two valid tracks, at azimuth distances on both sides of 32."""
+    settings = dict(score_min=0, late_score_min=0x800000, jump_dist=4, late_jump_dist=63, separation=16,
+                    jump_hops=15, hold_hops=15, smooth_shift=0)
+    tracks = dict(processed=1, found=1, first_point=0, first_score=100, second_point=20, second_score=100)
+    lines = []
+    for azimuth in (40, 10, 63, 33, 5, 31):
+        lines.append(tracks)
+        lines.append(dict(processed=1, found=0, first_point=azimuth, first_score=100, second_point=azimuth ^ 21,
+                          second_score=100))
+        lines.append(tracks)
+        lines.append(dict(processed=1, found=1, first_point=azimuth ^ 21, first_score=-1, second_point=azimuth,
+                          second_score=100))
+    with open(path, "w") as out:
+        out.writelines(f"{pack(dict(settings, **hop)):048x}\n" for hop in lines)
+
+
 def expected(words):
     tracks = [tracker.Tracker(), tracker.Tracker()]
     pair = tracker.TrackPair()
@@ -129,6 +147,9 @@ def check(path, log_path):
 def main():
     if sys.argv[1] == "generate":
         generate(sys.argv[2], int(sys.argv[3]), int(sys.argv[4]))
+        return 0
+    if sys.argv[1] == "directed":
+        directed(sys.argv[2])
         return 0
     return 0 if check(sys.argv[2], sys.argv[3]) else 1
 

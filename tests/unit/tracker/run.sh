@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: tests/unit/tracker/run.sh [rtl folder [build folder]], from the repository root
+# usage: [RTL_DIR=dir] [BUILD_DIR=dir] tests/unit/tracker/run.sh [rtl folder [build folder]], from the repository root
 set -e
 
-RTL=${1:-rtl}
-BUILD=${2:-build/grid/unit/tracker}
+RTL=${1:-${RTL_DIR:-rtl}}
+BUILD=${2:-${BUILD_DIR:-build/grid/unit/tracker}}
 COUNT=4000
 
 mkdir -p $BUILD
@@ -41,6 +41,18 @@ for seed in 1 2 3 4 5; do
   fi
   sed 's/^/  /' $BUILD/pair_check_$seed.log
 done
+
+# one valid candidate, azimuth distances across bit 5
+python3 tests/unit/tracker/pairs.py directed $BUILD/pairs_directed.hex
+count=$(wc -l < $BUILD/pairs_directed.hex)
+$BUILD/pair_obj/pair_tb +hops=$BUILD/pairs_directed.hex +count=$count +verilator+rand+reset+2 > $BUILD/pair_run_directed.log
+if python3 tests/unit/tracker/pairs.py check $BUILD/pairs_directed.hex $BUILD/pair_run_directed.log > $BUILD/pair_check_directed.log; then
+  echo "pair directed: pass"
+else
+  echo "pair directed: FAIL"
+  status=1
+fi
+sed 's/^/  /' $BUILD/pair_check_directed.log
 
 if [ $status -eq 0 ]; then
   echo "TRACKER PASS"
