@@ -1,4 +1,6 @@
-POWER := build/power
+POWER ?= build/power
+# the bench reads the revision from the same define as the RTL
+POWER_DEFINES := $(if $(filter 2,$(TALKERS)),-DARNPRIOR_TALKERS=2)
 
 .PHONY: idle-ratio idle-ratio-routed grid-em grid-em-cases
 
@@ -30,7 +32,7 @@ POWER_SOURCES := $(POWER_NETLIST) $(POWER_SIM)/cells.v $(POWER_MODELS) tb/arnpri
                  tests/power/power_harness.sv tests/power/power_main.cpp
 
 $(POWER_SIM)/obj/Vpower_harness: $(POWER_SOURCES)
-	$(call build_activity,power_harness,$(abspath $(POWER_SOURCES)),$(POWER_SIM)/obj,$(POWER_SIM)/build.log)
+	$(call build_activity,power_harness,$(POWER_DEFINES) $(abspath $(POWER_SOURCES)),$(POWER_SIM)/obj,$(POWER_SIM)/build.log)
 
 $(POWER_SIM)/sustained.log: $(POWER_SIM)/obj/Vpower_harness
 	@test -n "$(CORE_PERIOD)" || { echo "no core_clk period in $(DESIGN)"; exit 1; }
@@ -56,7 +58,7 @@ POWER_ROUTED_SOURCES := $(POWER_ROUTED_NETLIST) $(POWER_ROUTED)/cells.v tests/po
                         tb/arnprior_tb.sv tests/power/power_harness.sv tests/power/power_main.cpp
 
 $(POWER_ROUTED)/obj/Vpower_harness: $(POWER_ROUTED_SOURCES)
-	$(call build_activity,power_harness,-DPOWER_FIXED_WINDOWS $(abspath $(POWER_ROUTED_SOURCES)),$(POWER_ROUTED)/obj,$(POWER_ROUTED)/build.log)
+	$(call build_activity,power_harness,-DPOWER_FIXED_WINDOWS $(POWER_DEFINES) $(abspath $(POWER_ROUTED_SOURCES)),$(POWER_ROUTED)/obj,$(POWER_ROUTED)/build.log)
 
 $(POWER_ROUTED)/sustained.log: $(POWER_ROUTED)/obj/Vpower_harness $(POWER_SIM)/sustained.log
 	windows=$$(python3 scripts/idle_ratio.py --log $(POWER_SIM)/sustained.log --plusargs) && \
