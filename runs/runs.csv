@@ -26,3 +26,8 @@ die-ring,detailed placement,-0.43,-2.27,-0.63 (ideal clocks),0,"ring clips: 0 ou
 die-arith,detailed placement,0.00,0.00,-0.62 (ideal clocks),,not run,1.963 scan-inserted (1.698 cells),"cross-spectrum sums before the register: 18,233 registers (-184), derived die 2,918 um; not taken"
 clock-insertion-1,detailed routing,0.134,0,0.048,0,0,,"flow2 placement; tree: root buf_16, buf_4 to buf_16, repeaters 1,500 um apart; core_clk insertion 2.525 ns, skew 0.313 ns at slow with port nets unextracted (3.110 ns on flow2)"
 flow3,ECO,0.219,0.00,0.048,0,0,2.031 cells,"die 2,782 um (7.74 mm2), 1.868 mm2 scan-inserted at 60.9%; sign-off slack and electrical pass; core_clk insertion 2.688 ns, skew 0.231 ns at slow"
+flow,ECO,0.219,0.00,0.048,0,0,2.031 cells,"base layout built by make from a clean folder at commit 34f9dee; same DEF as flow3; core_clk 2.688 ns insertion, 0.231 ns skew; idle ratio 9.73%"
+place-dual,detailed routing,0.116,0.00,0.037,0 (5 at macro pins),0,2.038 placed,"final revision's region table: every region at or under 80% at global placement; 66.5% placed"
+dual,ECO,0.187,0.00,0.051,0,0,2.115 cells,"final revision built by make at commit 6928737: 109,502 cells; core_clk 2.695 ns insertion, 0.315 ns skew; idle ratio 10.29%"
+signoff-dual-1,sign-off function and logic,,,,,,,"final revision, build/dual: bench 15/15 (12,628 cycles), gatesim 20/20, coverage, mutants, equiv, rtl, structure, crossings pass"
+signoff-dual-2,sign-off timing and layout,0.034,0.00,0.054,0,,2.124 cells,"final revision: 16 checks pass; goals fail on the die (7.74 mm2); power 260.3 mW; drc and lvs not run"
