@@ -125,15 +125,25 @@ def place_arrays(cell_index, boxes, step_x, step_y):
 
 def free_form(pieces, space):
     # Two pieces cut from one free area can face each other across a neck narrower than the filler's width. Such
-    # places are cut back by a space, the pieces opened to the filler's width again, and any piece still too near
-    # another or too narrow is dropped.
+    # places are cut back by a space. Pieces are then cut by a mesh into squares of 5 um less a space, since MFil.a2
+    # allows no filler wider than 5 um, and opened to the filler's width again. A piece still too near another or
+    # too narrow, not rectilinear or off the 5 nm grid is dropped.
     half_width = um(0.5)
     # markers are widened by a grid step, since a corner-to-corner marker has no area
     near = pieces.space_check(space).polygons(um(0.01))
-    pieces = (pieces - near.sized(space)).sized(-half_width).sized(half_width) & pieces
+    pieces = pieces - near.sized(space)
+    box = pieces.bbox()
+    pitch = um(5.0)
+    mesh = db.Region()
+    for column in range(box.left // pitch, box.right // pitch + 1):
+        for row in range(box.bottom // pitch, box.top // pitch + 1):
+            mesh.insert(db.Box(column * pitch, row * pitch, (column + 1) * pitch - space, (row + 1) * pitch - space))
+    pieces = (pieces & mesh).sized(-half_width).sized(half_width) & pieces
     pieces = pieces.merged()
     faults = pieces.space_check(space).polygons(um(0.01)) + pieces.width_check(um(1.0)).polygons(um(0.01))
-    return pieces - pieces.interacting(faults)
+    faults += pieces.grid_check(um(0.005), um(0.005)).polygons(um(0.01))
+    pieces = pieces - pieces.interacting(faults) - pieces.non_rectilinear()
+    return db.Region([polygon for polygon in pieces.each() if max(polygon.bbox().width(), polygon.bbox().height()) <= pitch - space])
 
 
 def fill_cell(name, shapes):
@@ -178,7 +188,7 @@ PASSES = {
     "Metal3": 3,
 }
 # Metal2 still falls short of MxFil.h in some windows over the lanes, so what the grids leave and is at least the
-# filler's width is filled with polygons of its own shape.
+# filler's width is filled with rectilinear pieces of its own shape, at most 5 um across.
 FREE_FORM = {"Metal2"}
 
 
