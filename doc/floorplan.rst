@@ -39,9 +39,11 @@ core ring to core           1 um       keeps the ring's via stacks clear of the
 
 The pad's distance to the seal ring is taken from the bond pad's outline, not
 from its passivation opening, which lies 2.1 um further in. Two recommended
-rules are not met. Pad.dR asks for 25 um from pad to EdgeSeal for wedge
-bonding, which the earlier ring held (33.6 um), so a package that bonds by
-wedge needs 17.4 um more on each side. Pad.d1R asks for 11.2 um from pad to
+rules are not met. Pad.dR asks for 25 um from pad to EdgeSeal, which the
+earlier ring held (33.6 um). Sign-off holds recommended rules too, and failed
+it on 43 pads (run signoff-full-2), so the ring's true minimum has a seal-ring
+offset of 61.4 um, 17.4 um more on each side, and the core below needs a die
+of 2,818 um (7.94 mm2). The layout has not been rebuilt at that die. Pad.d1R asks for 11.2 um from pad to
 Activ, and the opening is 8.1 um from the I/O cell's Activ in either ring. The run record ``runs/die-ring.rst``
 shows the ring clean by the kit's DRC deck.
 

@@ -24,7 +24,7 @@ item                               name
 chip level, with pads              ``arnprior``
 core below the pads                ``arnprior_core``
 modes                              ``func``, ``shift``
-clocks (SDC names equal the ports)  ``core_clk``, ``tdm_bclk``, ``ring_clk``
+clocks, SDC names as the ports     ``core_clk``, ``tdm_bclk``, ``ring_clk``
 base configuration                 ``signoff/arnprior.toml``
 final configuration                ``signoff/arnprior_dual.toml``
 =================================  =============================================

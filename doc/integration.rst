@@ -1,0 +1,294 @@
+Chip integration
+================
+
+Arnprior-SSL is delivered as one flat chip: the core, 20 SRAM macros, a ring
+of the kit's I/O cells with a 70 um bond pad on every pad cell, metal fill and
+the seal ring. It has no analog block and one core supply. This chapter gives
+what a package, board or test engineer needs, and the views that ``make views``
+builds for them. The functional behaviour at the pins is specified in the
+Interface chapter.
+
+Every figure below names the run that gave it (``runs/``). Both revisions,
+the base (``TALKERS`` = 1) and the final (``TALKERS`` = 2), share the die,
+pads, pins, macros, power grid and clock structure. The layouts are those that
+make builds into ``build/flow`` (run flow, base) and ``build/dual`` (run dual,
+final).
+
+Die
+---
+
+===========================  ==================================  ======================
+figure                       value                               run
+===========================  ==================================  ======================
+die                          2,782 x 2,782 um, 7.74 mm2          signoff-full-2
+core                         2,163.36 x 2,162.16 um, 4.68 mm2    signoff-full-2
+standard-cell area, base     2.040 mm2                           signoff-full-2
+standard-cell area, final    2.115 mm2                           dual
+SRAM macros                  20, 1.612 mm2                       floorplan chapter
+flip-flops, base             18,417, every one on a scan chain   flow
+flip-flops, final            19,148, every one on a scan chain   dual
+===========================  ==================================  ======================
+
+Pads and supplies
+-----------------
+
+Pads stand evenly along each side, from west to east on the north and south
+sides and from south to north on the east and west sides. Each side has its
+own core and I/O supply pair. The order is set by ``pad_sides`` in
+``flow/settings.tcl``.
+
+=====  =====  ============================================================================
+side   pads   order
+=====  =====  ============================================================================
+north  22     IOVDD, VDD, ``scan_en``, ``test_mode``, then ``scan_in[i]`` and
+              ``scan_out[i]`` in pairs for i = 0 to 7, VSS, IOVSS
+east   7      IOVDD, VDD, ``ring_in``, ``ring_out``, ``report_ready``, VSS, IOVSS
+south  8      IOVDD, VDD, ``tdm_bclk``, ``core_clk``, ``ring_clk``, ``rst_n``, VSS, IOVSS
+west   6      IOVDD, VDD, ``tdm_data``, ``tdm_fsync``, VSS, IOVSS
+=====  =====  ============================================================================
+
+=========================  ========================  ===========================
+pad                        kit cell                  supply
+=========================  ========================  ===========================
+every input                ``sg13g2_IOPadIn``
+every output               ``sg13g2_IOPadOut16mA``
+VDD, VSS                   ``sg13g2_IOPadVdd``,      core, 1.2 V
+                           ``sg13g2_IOPadVss``
+IOVDD, IOVSS               ``sg13g2_IOPadIOVdd``,    I/O, 3.3 V
+                           ``sg13g2_IOPadIOVss``
+=========================  ========================  ===========================
+
+Note that in the layout the four supplies of the pad ring carry the names of
+the corner cell's ring nets (``IO_CORNER_NORTH_WEST_INST.vdd_RING``, and
+likewise ``vss``, ``iovdd`` and ``iovss``). Their pins are the bond pads of the
+supply pads, four shapes each. The ``VDD`` and ``VSS`` pins of the abstract are
+the core grid's TopMetal2 straps, which the package does not reach. Bond every
+supply pad. Signal pins are on the bond pads' Metal5, and their coordinates are
+those of the abstract.
+
+Clocks
+------
+
+Each clock enters through its own input pad on the south side. The clocks are
+asynchronous to each other, and the design works with ``tdm_bclk`` and
+``ring_clk`` at any rate up to that of ``core_clk``. In scan shift all three
+run at 25 MHz.
+
+============  =============  ============  ==========================================
+clock         function       shift         source
+============  =============  ============  ==========================================
+``core_clk``  153.6 MHz      25 MHz        the board, 9,600 cycles a sample
+``tdm_bclk``  4.096 MHz      25 MHz        the microphone TDM bus (8 slots of 32 bits
+                                           at 16 kHz)
+``ring_clk``  10 MHz         25 MHz        the host that drives the register ring
+============  =============  ============  ==========================================
+
+Insertion delay is measured from the pad at the slow corner by the own clock
+report (``make clock-report``). The specification's limits are 3.5 ns of
+insertion and 0.6 ns of skew.
+
+============  ==========  ========  ==================
+clock         insertion   skew      run
+============  ==========  ========  ==================
+``core_clk``  2.688 ns    0.231 ns  flow (base)
+              2.695 ns    0.315 ns  dual (final)
+``tdm_bclk``  0.898 ns    0.050 ns  flow
+``ring_clk``  1.576 ns    0.080 ns  flow
+============  ==========  ========  ==================
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous. Each of the three clock domains has
+its own synchronizer, which asserts the domain's reset at once and releases it
+on the second rising edge of the domain's clock after ``rst_n`` rises. The
+clocks must therefore run while ``rst_n`` is released. ``test_mode`` bypasses
+the synchronizers, so ``rst_n`` acts directly in test.
+
+While a domain is in reset its port accepts nothing: a TDM frame or a ring
+access that arrives is dropped and counted (Interface, Ring format). The core
+takes ring accesses 64 ``core_clk`` cycles after its synchronizer releases.
+While the ring domain is in reset, ``ring_out`` and ``report_ready`` are low.
+
+After ``rst_n`` rises the host must hold ``ring_in`` low for at least 68
+``ring_clk`` cycles before the first frame. The ring node accepts no frame until
+it has seen 64 idle bits, counted from the release of its synchronizer two
+edges after ``rst_n``, which keeps a node released in mid-traffic from taking a
+data bit for a start bit.
+
+Scan
+----
+
+Every flip-flop is on one of eight chains. Most are scan flip-flops; the FFT
+delay lines shift through their own functional path behind a scan flip-flop at
+the head of each bit lane (Floorplan chapter, Scan). No chain crosses a clock
+domain. The chains are stitched by location after global placement, and the
+stitcher writes their order, scan input first, to ``scan_chains.txt`` in the
+build folder. No chain inverts its data.
+
+=====  ============  ==========  ==========  =================================
+chain  clock         base        final       pads
+=====  ============  ==========  ==========  =================================
+0      ``core_clk``  3,011       3,132       ``scan_in[0]``, ``scan_out[0]``
+1      ``core_clk``  3,011       3,133       ``scan_in[1]``, ``scan_out[1]``
+2      ``core_clk``  3,011       3,133       ``scan_in[2]``, ``scan_out[2]``
+3      ``core_clk``  3,004       3,133       ``scan_in[3]``, ``scan_out[3]``
+4      ``core_clk``  3,008       3,125       ``scan_in[4]``, ``scan_out[4]``
+5      ``core_clk``  3,021       3,141       ``scan_in[5]``, ``scan_out[5]``
+6      ``tdm_bclk``  220         220         ``scan_in[6]``, ``scan_out[6]``
+7      ``ring_clk``  131         131         ``scan_in[7]``, ``scan_out[7]``
+=====  ============  ==========  ==========  =================================
+
+The lengths are those of runs flow and dual.
+
+The tester shifts as follows:
+
+* ``test_mode`` and ``scan_en`` are high for the whole shift. This selects the
+  scan inputs, opens every clock gate and bypasses the reset synchronizers.
+* ``rst_n`` is held high, so that no chain is cleared.
+* All three clocks run at 25 MHz (40 ns). Inputs are forced and outputs are
+  strobed at 40% of the period, which gives each port 16 ns outside the chip.
+* The longest chain takes 3,021 shift cycles in the base and 3,141 in the
+  final revision, 125.6 us at 25 MHz. The chains of
+  the three clocks may be shifted together or one clock at a time.
+
+In operation ``scan_en`` and ``test_mode`` are tied low on the board. Only the
+shift mode is constrained and checked. The scan shift simulation
+(``make scan-sim``) passes a pattern through every chain on the layout's
+netlist, with all clocks together and with each clock alone.
+
+Power
+-----
+
+Standard-cell power is taken at the typical corner (1.2 V, 25 C) on the
+sustained run, in two windows of 12,576 core cycles: one hop's processing
+(full load), and the same length of idle time between hops. The method is in
+the Power checks chapter.
+
+==============================  ==========  ==========  ============  ====================
+netlist                         full load   idle        idle ratio    run
+==============================  ==========  ==========  ============  ====================
+base, synthesized               187.4 mW    18.2 mW     9.73%         flow
+final, synthesized              189.3 mW    19.5 mW     10.29%        dual
+==============================  ==========  ==========  ============  ====================
+
+The ratio on the routed netlist with its parasitics was last measured on the
+first outline (9.43%, against 9.73% on its synthesized netlist) and was not
+repeated on the settled layouts.
+
+The specification's limit on the idle ratio is 15%.
+
+==================================  ==========================  ===============
+figure                              value                       run
+==================================  ==========================  ===============
+chip power on the workload window   256.2 mW, base              signoff-full-2
+                                    260.3 mW, final             signoff-dual-2
+static IR drop                      0.12% VDD, 0.13% VSS, base  signoff-full-2
+worst grid segment against its      59.8% of the limit, base    grid-em on
+DC current limit                                                signoff-full-2
+current of each core rail           about 210 mA, about 53 mA   grid-em (8b21edf)
+                                    a supply pad (estimate)
+==================================  ==========================  ===============
+
+Views
+-----
+
+``make views`` writes the hand-off views of a build folder into its ``views/``
+folder, from the final routed database (``final.odb``) and the DEF, GDS and
+netlists beside it. ``BUILD`` selects the folder, so the same target serves
+both revisions. ``make views-check`` fails if any view is missing, empty or not
+of its kind, or if the slow and fast timing models are the same.
+
+================================  =====================================================
+file                              content
+================================  =====================================================
+``arnprior.gds``                  the final GDS, with seal ring and metal fill
+``arnprior.lef``                  abstract of the chip, every layer blocked over the
+                                  die, pins on the bond pads
+``arnprior.v``                    gate netlist without fill cells
+``arnprior_supplies.v``           the same with supply connections, as for LVS
+``arnprior_CORNER.lib``           timing model of the functional mode at one corner
+``arnprior_CORNER.spef``          parasitics at one corner
+``arnprior_func.sdc``             constraints of the functional mode
+``arnprior_shift.sdc``            constraints of the shift mode
+================================  =====================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, with the kit's Liberty of the same names.
+
+The parasitics are sign-off's own extraction of the final layout
+(``signoff run --only parasitics``), which its timing checks also read. It
+uses the extraction rules of the kit's OpenROAD platform, with the
+capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one. ``VIEWS_PARASITICS`` may name a folder of
+``CORNER.spef`` of the same layout that sign-off has already written, and
+``VIEWS_SIGNOFF_CONFIG`` names the configuration (``signoff/arnprior_dual.toml``
+for the final drop). The kit's OpenRCX rules for Magic's corners
+(``libs.tech/librelane/openrcx``) are not used. On the same layout they give
+4,394 pF of wire capacitance at the slow corner, against 1,513 pF in
+sign-off's extraction, and a setup slack of -11.4 ns on the delay-table read
+path.
+
+Each timing model is written in a session that has read its own corner's
+libraries alone, since with several corners loaded every model would take the
+slow clock-to-output. It is written from a copy of ``constraints/func.sdc``
+without the ``set_driving_cell`` lines, so that no port's arcs include a
+driving cell. Path exceptions given with ``-to`` (the clock crossings and the
+bounds on ``scan_out``) are not carried into the model.
+
+The SDC files are ``constraints/func.sdc`` and ``constraints/shift.sdc`` read
+onto the final netlist with propagated clocks and written out again. They hold
+the same constraints without their comments. The reason for each exception
+stands in ``constraints/``.
+
+Make remakes a layout stage whenever its settings change, ``THREADS`` and
+``DIE_SIZE`` among them. For a folder whose layout was made with other values,
+or copied from elsewhere, the database and GDS are named as up to date:
+
+.. code-block:: sh
+
+   make views BUILD=build/NAME -o build/NAME/final.odb -o build/NAME/final.gds
+
+From the layout of signoff-flow2-1, with 2 threads, ``make views`` took
+10 min 46 s, of which sign-off's extraction took 10 min. With the parasitics of
+a sign-off run named by ``VIEWS_PARASITICS`` it took 15 s on the base (flow)
+and 12 s on the final revision (dual). The views of the first are:
+
+============================  ==================
+view                          size
+============================  ==================
+GDS                           258 MB
+abstract                      21 kB
+netlist, with supplies        35 MB, 38 MB
+timing models                 50 to 52 kB each
+parasitics                    166 MB each
+constraints                   7 to 9 kB each
+============================  ==================
+
+No view is committed, so sign-off's ``rebuilt`` check has none to compare and
+the configuration lists none.
+
+Open items
+----------
+
+Neither revision is signed off. These items stand in ``signoff/pending`` and
+the README with their figures.
+
+==============================  ==============================================  ================
+item                            figure                                          run
+==============================  ==============================================  ================
+DRC, pad to seal ring           43 bond pads 7.6 um from the EdgeSeal against   signoff-full-2
+                                the recommended 25 um (Pad.dR); a die of
+                                2,818 um meets it
+DRC, Metal2 fill                2,899 fillers over 5 um and 35 off grid on the  signoff-full-2
+                                run's GDS; the fill is mended, sign-off's DRC
+                                has not run since
+die area, both revisions        7.74 mm2, over the specification's 7 mm2,       signoff-full-2,
+                                after three attempts                            signoff-dual-2
+scan test of the clock gates    SCE of every gate takes ``scan_en`` or          design review S6
+                                ``test_mode``, so a stuck gate enable escapes
+                                scan test
+``scan_out`` after reset        unknown on the stitched netlist, since six      design review S18
+                                chains end on a flip-flop without reset
+final revision                  no whole sign-off run, no DRC or LVS            signoff-dual-1,
+                                                                                signoff-dual-2
+==============================  ==============================================  ================

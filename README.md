@@ -5,85 +5,84 @@ arrive as 12-bit samples at 16 kHz on one TDM port. On every 10 ms hop whose
 short-term energy passes a threshold, two transform lanes compute the 28
 GCC-PHAT pair correlations of a 512-sample frame, a grid engine scores 1,024
 points in azimuth, elevation and range, and a tracker reports the talker's
-position over a daisy-chained register ring. The chip is one flat level in
-IHP SG13G2 at 153.6 MHz, with 20 SRAM macros and its pad ring.
+position over a daisy-chained register ring. The final revision keeps two
+candidates apart and tracks two talkers. The chip is one flat level in IHP
+SG13G2 at 153.6 MHz, with 20 SRAM macros and its pad ring, on a die of
+2,782 um square.
 
-![routed layout](runs/route-2920-h.png)
+![routed base layout](runs/route-2782.png)
 
 The plan is in [doc/specification.rst](doc/specification.rst), the pins,
 registers and report in [doc/interface.rst](doc/interface.rst), the floorplan in
-[doc/floorplan.rst](doc/floorplan.rst) and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst). The tools behind each step, and
-their versions, are in [tools/README.rst](tools/README.rst).
+[doc/floorplan.rst](doc/floorplan.rst), the reviews of the plan in
+[doc/design_review.rst](doc/design_review.rst) and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst). The tools behind each
+step, and their versions, are in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-The base revision (`TALKERS = 1`, `LANES = 2`) is **not signed off**: the
-whole sign-off run signoff-full-1 passed 24 checks and failed `rtl`, `crossings`,
-`routing`, `drc`, the die goal and `record`, and the open items stand in
-[signoff/pending](signoff/pending) with their figures. Every figure names the
-run or test that gave it; runs are recorded in [runs/runs.csv](runs/runs.csv)
-and the records beside it. The layout of signoff-full-1 was built at commit
-cb1b38c from the netlist synthesized for run place-2920-h.
+Both revisions share the die, pads, macro rows, power grid and clock structure.
+The base revision (`TALKERS = 1`) had one whole sign-off run,
+signoff-full-2, on the layout that make built from a clean folder at commit
+34f9dee: SIGNOFF FAIL, with 27 checks passed, `drc` and `record` failed and
+the die goal open. The final revision (`TALKERS = 2`) was built the same
+way at commit 6928737 and has had every check but DRC and LVS (runs
+signoff-dual-1 and signoff-dual-2); it has had no whole run. Every figure names
+the run that gave it; runs are recorded in [runs/runs.csv](runs/runs.csv) and
+the records beside it.
 
-| target | requirement | measured | run |
+| target | requirement | base, `TALKERS = 1` | final, `TALKERS = 2` |
 |---|---|---|---|
-| report latency | at most 15,360 cycles | 12,612 cycles | bench `test=sustained`, signoff-full-1 (cb1b38c) |
-| bit-exact reports | every report equals the model's | 8 of 8 bench runs, 16 of 16 gate-level runs | signoff-full-1 bench, gatesim (cb1b38c) |
-| coverage | 90% of lines and branches | 98.4% lines, 97.9% branches | signoff-full-1 coverage (cb1b38c) |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff-full-1 mutants (cb1b38c) |
-| size | about 98,000 cells | 103,850 cells (100,760 without buffers and ties) | synth-first (8d74c7b) |
-| standard-cell area | 61% utilization | 1.703 mm2, 1.969 mm2 scan-inserted | synth-first (8d74c7b) |
-| die | square, at most 7 mm2 | 2,920 um side, 8.53 mm2 (open) | signoff-full-1 goals (cb1b38c) |
-| SRAM area | about 1.34 mm2 | 1.612 mm2 (kit macros) | floorplan chapter |
-| setup, 153.6 MHz, slow corner | no negative slack | +0.031 ns func, +3.67 ns shift | signoff-full-1 slack (cb1b38c) |
-| hold, slow and fast | no negative slack | +0.129 ns (fast), +0.406 ns (slow) | signoff-full-1 slack (cb1b38c) |
-| clock insertion from the pad | at most 3.5 ns | 3.30 ns own report, 4.04 ns on the make-built layout (open); 2.20 ns mean latency by sign-off | route-2920-h, signoff-2920-h-2 (87f53e8) |
-| clock skew | at most 0.6 ns | 0.24 ns own report; 0.263 ns by sign-off | route-2920-h, signoff-2920-h-2 (87f53e8) |
-| idle power | at most 15% of full load | 9.73% (synthesized netlist), 9.43% (routed) | `make idle-ratio` (8b21edf) |
-| static IR drop | at most 3% a rail | 0.10% VDD, 0.09% VSS | signoff-full-1 ir (cb1b38c) |
-| grid current density | within DC limits | worst segment at 64.6% of its limit | `make grid-em` (8b21edf) |
-| equivalence | final netlist equals the RTL | proved (equiv); rtl check open | signoff-full-1 equiv, rtl (cb1b38c) |
-| LVS | clean | 27 of 27 items | signoff-full-1 lvs (cb1b38c); signoff-flow2-1 (144c4e0) |
-| DRC | clean | density rules open (metal fill only); every other deck, extra rules included, clean | signoff-full-1 drc (cb1b38c) |
+| report latency | at most 15,360 cycles | 12,612 cycles (signoff-full-2 bench) | 12,628 cycles (signoff-dual-1 bench) |
+| bit-exact reports | every report equals the model's | 13 of 13 bench items, 16 of 16 gate-level runs (signoff-full-2) | 15 of 15 bench items, 20 of 20 gate-level runs (signoff-dual-1) |
+| coverage | 90% of lines and branches | 98.4% lines, 98.0% branches (signoff-full-2) | 98.3% lines, 98.0% branches (signoff-dual-1) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (signoff-full-2); every survivor answered by a unit test or proof | 27 of 30, 17 of 20 (signoff-dual-1); both new survivors answered by unit tests |
+| size | about 98,000 and 106,000 cells | 104,098 cells (flow) | 109,397 cells (dual) |
+| die | square, at most 7 mm2 | 2,782 um, 7.74 mm2 (open, three attempts) | same outline |
+| utilization | 61% and about 66% | 60.9% scan-inserted, 63.6% placed (flow) | 63.8% scan-inserted, 66.5% placed (place-dual) |
+| setup, slow corner | no negative slack | +0.113 ns func (signoff-full-2) | +0.034 ns func (signoff-dual-2) |
+| hold, slow and fast | no negative slack | +0.052 ns (signoff-full-2) | +0.054 ns (signoff-dual-2) |
+| clock insertion from the pad | at most 3.5 ns | 2.688 ns at slow (own report, flow) | 2.695 ns at slow (own report, dual) |
+| clock skew | at most 0.6 ns | 0.231 ns (own report, flow) | 0.315 ns (own report, dual) |
+| idle power | at most 15% of full load | 9.73% (own check, flow's netlist) | 10.29% (own check, dual's netlist) |
+| static IR drop | at most 3% a rail | 0.12% VDD, 0.13% VSS (signoff-full-2) | 0.12% VDD, 0.10% VSS (signoff-dual-2) |
+| grid current density | within DC limits | worst segment at 59.8% of its limit (own check on signoff-full-2) | not run |
+| equivalence | final netlist equals the RTL | proved (signoff-full-2 equiv, rtl; own check) | proved (signoff-dual-1 equiv, rtl; own check) |
+| LVS | clean | 27 of 27 items (signoff-full-2) | not run |
+| DRC | clean, density included | density rules pass; 2,899 Metal2 fillers over 5 um, 35 off grid (fill mended since, not re-run) and 43 pads under the recommended 25 um from the seal ring (open) (signoff-full-2) | not run |
 
-Flat timing across a hierarchy does not apply: the chip is one level.
+The flow folders are `build/flow` (base) and `build/dual` (final); the own
+checks are `make clock-report`, `make idle-ratio`, `make grid-em`,
+`make scan-sim`, `make equiv` and `make check-floorplan` on them.
 
 ## What is closed and open
 
-Closed: the specification and interface, the bit-exact reference model, the
-RTL of every unit at full size with all 20 macros, the self-checking
-testbench, constraints for the functional and shift modes, scan (eight chains
-of 18,465 flip-flops, shifted in simulation), the clock tree, routing with no
-router violation, GDS with seal ring, timing in both modes at every corner,
-power, IR drop, LVS, and the own checks (floorplan, clock report, idle ratio,
-grid current density, reset check, scan shift, equivalence).
+Closed on the base: every sign-off check of signoff-full-2 but those listed
+below, among them rtl, crossings and routing, which failed in the first whole
+run, and the density rules; and the own checks (floorplan, route check, clock
+report, scan shift, equivalence, four-state reset check on the synthesized
+netlist, idle ratio, grid current density). The figures of the record check
+were written after the run (run record-2782).
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- the die exceeds 7 mm2 at 61% utilization (8.53 mm2);
-- the rtl check pairs 88 registers wrongly where synthesis joins registers
-  that hold the same value;
-- the density rules of DRC on the signed layout, whose GDS had metal fill
-  only; the own tiled fill now in the flow passes the kit's density deck on a
-  copy of it, and has not been through sign-off;
-- the own clock report reads 4.04 ns of insertion on the layout that make
-  rebuilds, against 3.30 ns on the hand-run layout of signoff-full-1.
+- the die of 7.74 mm2 is over the 7 mm2 of the specification after three
+  attempts (delay lines as scan segments, the ring at the kit's minimum, the
+  lanes' arithmetic); the lanes hold 81% of the cell area and the kit's macros
+  are 0.27 mm2 over the specification's estimate (doc/floorplan.rst);
+- DRC on the base: the seal ring stands 7.6 um from the bond pads, which meets
+  rule Pad.d but not the recommended Pad.dR (25 um) that sign-off also holds;
+  meeting it needs a seal-ring offset of 61.4 um and a die of 2,818 um
+  (7.94 mm2), which was not rebuilt; and the free-form Metal2 fill of the run's
+  GDS broke M2Fil.a2 and the 5 nm grid, which the fill now avoids (own check)
+  but sign-off's DRC has not seen since;
+- two faults found by the review of the scan segments (doc/design_review.rst,
+  S6 and S18): every clock gate's test enable takes `scan_en` or `test_mode`,
+  so a stuck gate enable escapes scan test, and six chains end on a flip-flop
+  without reset, so `scan_out` is unknown after reset on the stitched netlist;
+- the final revision has had no whole sign-off run, and no DRC or LVS.
 
-The crossings and routing failures of signoff-full-1 are fixed in the
-configuration and the final stage; a check of each on its own passed
-(runs signoff-fix-1 and signoff-routing-1), and routing and LVS pass on the
-layout that make rebuilds (run signoff-flow2-1). The whole run has not been
-repeated since.
-
-## RTL freeze
-
-The RTL is frozen at commit bf1e60c, the last change to rtl/. The die is
-derived in the floorplan chapter from 61% of the measured scan-inserted cell
-area: 1.969 mm2 / 0.61 + 1.612 mm2 of macros gives a core of 4.84 mm2, about
-2,200 um square, and with the core ring and the 320 um pad ring a die of
-2,920 um (8.53 mm2), which exceeds the 7 mm2 of the specification. A later
-RTL change needs a reason from a report, a review or a failing test.
+Release 1.0 is not declared: it needs both revisions signed off in one outline.
 
 ## Building and testing
 
@@ -91,12 +90,16 @@ The project needs the IHP SG13G2 kit under `$PDK_ROOT`, the flow platforms
 under `$FLOW_HOME`, Verilator, Python 3 with numpy and pytest, and the
 `signoff` command, which is the project's sign-off: only its SIGNOFF PASS
 counts as signed off. `build/` is a link to a folder outside the checkout.
+`TALKERS=2` selects the final revision; build it into its own folder with
+`BUILD=build/dual`.
 
 | command | what it does |
 |---|---|
 | `make test` | model tests, unit tests and the chip testbench |
 | `make flow` | synthesis and layout through placement, with a picture |
 | `make gds` | clock tree, routing, both ECO rounds and the GDS |
+| `make views` | hand-off views of a build folder: GDS, LEF, Liberty, netlists, SPEF, SDC |
+| `make signoff` | both revisions from a clean checkout to GDS, their whole sign-off runs and the own checks |
 | `make ci` | the checks that continuous integration runs (`.ci/run`) |
 
 The test command of this repository is `bash .ci/run`.
