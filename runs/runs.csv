@@ -32,3 +32,4 @@ dual,ECO,0.187,0.00,0.051,0,0,2.115 cells,"final revision built by make at commi
 signoff-dual-1,sign-off function and logic,,,,,,,"final revision, build/dual: bench 15/15 (12,628 cycles), gatesim 20/20, coverage, mutants, equiv, rtl, structure, crossings pass"
 signoff-dual-2,sign-off timing and layout,0.034,0.00,0.054,0,,2.124 cells,"final revision: 16 checks pass; goals fail on the die (7.74 mm2); power 260.3 mW; drc and lvs not run"
 signoff-full-2,whole sign-off,0.113,0.00,0.052,0,"2,977 (M2Fil.a2, Offgrid, Pad.dR)",2.040 cells,"base, build/flow at commit 34f9dee: 27 checks pass; drc and record fail, die goal open; rtl, crossings, routing, density pass"
+record-2782,sign-off record,0.113,0.00,0.052,,,2.040 cells,"bench, size, placement, routing, power, slack, constrained, exceptions and clocks with --record on build/flow: 17 figures written to runs/signoff.csv"
