@@ -43,6 +43,8 @@ the grid engine without reset. Both are answered by unit tests
 0.315 ns skew at slow), the scan shift through every chain, equivalence of the
 final netlist, and the idle ratio of 10.29% on the synthesized netlist.
 
+The grid's current density, from the IR folder of signoff-dual-2, has its
+worst segment at 55.9% of the DC limit (own check, ``make grid-em``).
+
 Not run on the final revision: ``drc``, ``lvs``, a whole run and ``--record``,
-the grid current density (it reads a whole run's IR folder), and the idle
-ratio on the routed netlist.
+and the idle ratio on the routed netlist.

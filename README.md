@@ -46,7 +46,7 @@ the records beside it.
 | clock skew | at most 0.6 ns | 0.231 ns (own report, flow) | 0.315 ns (own report, dual) |
 | idle power | at most 15% of full load | 9.73% (own check, flow's netlist) | 10.29% (own check, dual's netlist) |
 | static IR drop | at most 3% a rail | 0.12% VDD, 0.13% VSS (signoff-full-2) | 0.12% VDD, 0.10% VSS (signoff-dual-2) |
-| grid current density | within DC limits | worst segment at 59.8% of its limit (own check on signoff-full-2) | not run |
+| grid current density | within DC limits | worst segment at 59.8% of its limit (own check on signoff-full-2) | worst segment at 55.9% of its limit (own check on signoff-dual-2) |
 | equivalence | final netlist equals the RTL | proved (signoff-full-2 equiv, rtl; own check) | proved (signoff-dual-1 equiv, rtl; own check) |
 | LVS | clean | 27 of 27 items (signoff-full-2) | not run |
 | DRC | clean, density included | density rules pass; 2,899 Metal2 fillers over 5 um, 35 off grid (fill mended since, not re-run) and 43 pads under the recommended 25 um from the seal ring (open) (signoff-full-2) | not run |
