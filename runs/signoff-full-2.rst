@@ -59,7 +59,12 @@ not look at size or grid. The fill now cuts the pieces by a mesh into squares of
 the same layout the own check of the Metal2 fillers then finds no width, space,
 size, grid or spacing-to-metal fault, where it finds 2,906 over-size and 35
 off-grid pieces on the GDS of this run, and the weak window keeps 26.9% of
-Metal2. Sign-off's DRC has not run on the new GDS.
+Metal2. Make then rebuilt the base's GDS with the mended fill, and the kit's
+own deck ran on it for the density rules (``run_drc.py --density_only``,
+12 minutes: no violation) and for the Metal(n):filler and off-grid tables
+(``--table=metalnfiller --table=offgrid``, 17 minutes): no filler marker, and
+13,312 off-grid Metal1 pins, every one inside the kit's SRAM macros, which
+sign-off takes as black boxes. Sign-off's own DRC has not run on the new GDS.
 
 ``Pad.dR`` is the kit's recommended distance of 25 um from a pad to the
 EdgeSeal, which sign-off holds like every other rule. The ring at the kit's
