@@ -289,6 +289,6 @@ scan test of the clock gates    SCE of every gate takes ``scan_en`` or          
                                 scan test
 ``scan_out`` after reset        unknown on the stitched netlist, since six      design review S18
                                 chains end on a flip-flop without reset
-final revision                  no whole sign-off run, no DRC or LVS            signoff-dual-1,
-                                                                                signoff-dual-2
+final revision                  no whole sign-off run and no DRC; LVS passes    signoff-dual-1,
+                                                                                signoff-dual-lvs
 ==============================  ==============================================  ================

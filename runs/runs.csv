@@ -34,3 +34,4 @@ signoff-dual-2,sign-off timing and layout,0.034,0.00,0.054,0,,2.124 cells,"final
 signoff-full-2,whole sign-off,0.113,0.00,0.052,0,"2,977 (M2Fil.a2, Offgrid, Pad.dR)",2.040 cells,"base, build/flow at commit 34f9dee: 27 checks pass; drc and record fail, die goal open; rtl, crossings, routing, density pass"
 record-2782,sign-off record,0.113,0.00,0.052,,,2.040 cells,"bench, size, placement, routing, power, slack, constrained, exceptions and clocks with --record on build/flow: 17 figures written to runs/signoff.csv"
 kitdrc-2782,own DRC tables,,,,,"0 filler, 13,312 Metal1 pins off grid inside SRAM macros",,"the kit deck on the base GDS rebuilt with the mended fill: density tables pass, metalnfiller and offgrid tables show no filler marker"
+signoff-dual-lvs,sign-off lvs,,,,,,,"final revision, build/dual: lvs 27 of 27"

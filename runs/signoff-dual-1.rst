@@ -46,5 +46,10 @@ final netlist, and the idle ratio of 10.29% on the synthesized netlist.
 The grid's current density, from the IR folder of signoff-dual-2, has its
 worst segment at 55.9% of the DC limit (own check, ``make grid-em``).
 
-Not run on the final revision: ``drc``, ``lvs``, a whole run and ``--record``,
-and the idle ratio on the routed netlist.
+``signoff run --only lvs`` (signoff-dual-lvs, 39 minutes, after the base's
+whole run) passed 27 of 27 items on the same GDS.
+
+Not run on the final revision: ``drc``, a whole run and ``--record``, and the
+idle ratio on the routed netlist. Its GDS was made with the fill before the
+mend of commit 3e45a89, so its Metal2 fillers would break M2Fil.a2 as the
+base's did.

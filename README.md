@@ -26,8 +26,8 @@ The base revision (`TALKERS = 1`) had one whole sign-off run,
 signoff-full-2, on the layout that make built from a clean folder at commit
 34f9dee: SIGNOFF FAIL, with 27 checks passed, `drc` and `record` failed and
 the die goal open. The final revision (`TALKERS = 2`) was built the same
-way at commit 6928737 and has had every check but DRC and LVS (runs
-signoff-dual-1 and signoff-dual-2); it has had no whole run. Every figure names
+way at commit 6928737 and has had every check but DRC (runs signoff-dual-1,
+signoff-dual-2 and signoff-dual-lvs); it has had no whole run. Every figure names
 the run that gave it; runs are recorded in [runs/runs.csv](runs/runs.csv) and
 the records beside it.
 
@@ -48,7 +48,7 @@ the records beside it.
 | static IR drop | at most 3% a rail | 0.12% VDD, 0.13% VSS (signoff-full-2) | 0.12% VDD, 0.10% VSS (signoff-dual-2) |
 | grid current density | within DC limits | worst segment at 59.8% of its limit (own check on signoff-full-2) | worst segment at 55.9% of its limit (own check on signoff-dual-2) |
 | equivalence | final netlist equals the RTL | proved (signoff-full-2 equiv, rtl; own check) | proved (signoff-dual-1 equiv, rtl; own check) |
-| LVS | clean | 27 of 27 items (signoff-full-2) | not run |
+| LVS | clean | 27 of 27 items (signoff-full-2) | 27 of 27 items (signoff-dual-lvs) |
 | DRC | clean, density included | density rules pass; 2,899 Metal2 fillers over 5 um, 35 off grid (fill mended since, not re-run) and 43 pads under the recommended 25 um from the seal ring (open) (signoff-full-2) | not run |
 
 The flow folders are `build/flow` (base) and `build/dual` (final); the own
@@ -80,7 +80,8 @@ Open, with their rows in [signoff/pending](signoff/pending):
   S6 and S18): every clock gate's test enable takes `scan_en` or `test_mode`,
   so a stuck gate enable escapes scan test, and six chains end on a flip-flop
   without reset, so `scan_out` is unknown after reset on the stitched netlist;
-- the final revision has had no whole sign-off run, and no DRC or LVS.
+- the final revision has had no whole sign-off run and no DRC; its GDS has
+  the fill of the base's whole run, before the mend.
 
 Release 1.0 is not declared: it needs both revisions signed off in one outline.
 
