@@ -29,30 +29,27 @@ for seed in 1 2 3 4 5; do
   sed 's/^/  /' $BUILD/check_$seed.log
 done
 
+# pair bench on one hop file: name, hop count, label
+run_pairs() {
+  $BUILD/pair_obj/pair_tb +hops=$BUILD/pairs_$1.hex +count=$2 +verilator+rand+reset+2 > $BUILD/pair_run_$1.log
+  if python3 tests/unit/tracker/pairs.py check $BUILD/pairs_$1.hex $BUILD/pair_run_$1.log > $BUILD/pair_check_$1.log; then
+    echo "pair $3: pass"
+  else
+    echo "pair $3: FAIL"
+    status=1
+  fi
+  sed 's/^/  /' $BUILD/pair_check_$1.log
+}
+
 # two tracks behind the assignment
 for seed in 1 2 3 4 5; do
   python3 tests/unit/tracker/pairs.py generate $BUILD/pairs_$seed.hex $COUNT $seed
-  $BUILD/pair_obj/pair_tb +hops=$BUILD/pairs_$seed.hex +count=$COUNT +verilator+rand+reset+2 > $BUILD/pair_run_$seed.log
-  if python3 tests/unit/tracker/pairs.py check $BUILD/pairs_$seed.hex $BUILD/pair_run_$seed.log > $BUILD/pair_check_$seed.log; then
-    echo "pair seed $seed: pass"
-  else
-    echo "pair seed $seed: FAIL"
-    status=1
-  fi
-  sed 's/^/  /' $BUILD/pair_check_$seed.log
+  run_pairs $seed $COUNT "seed $seed"
 done
 
 # one valid candidate, azimuth distances across bit 5
 python3 tests/unit/tracker/pairs.py directed $BUILD/pairs_directed.hex
-count=$(wc -l < $BUILD/pairs_directed.hex)
-$BUILD/pair_obj/pair_tb +hops=$BUILD/pairs_directed.hex +count=$count +verilator+rand+reset+2 > $BUILD/pair_run_directed.log
-if python3 tests/unit/tracker/pairs.py check $BUILD/pairs_directed.hex $BUILD/pair_run_directed.log > $BUILD/pair_check_directed.log; then
-  echo "pair directed: pass"
-else
-  echo "pair directed: FAIL"
-  status=1
-fi
-sed 's/^/  /' $BUILD/pair_check_directed.log
+run_pairs directed $(wc -l < $BUILD/pairs_directed.hex) directed
 
 if [ $status -eq 0 ]; then
   echo "TRACKER PASS"
