@@ -29,7 +29,10 @@ the die goal open. The final revision (`TALKERS = 2`) was built the same
 way at commit 6928737 and has had every check but DRC (runs signoff-dual-1,
 signoff-dual-2 and signoff-dual-lvs); it has had no whole run. Every figure names
 the run that gave it; runs are recorded in [runs/runs.csv](runs/runs.csv) and
-the records beside it.
+the records beside it. The runs flow, signoff-full-2 and record-2782 are of
+commit 34f9dee, the runs dual, signoff-dual-1, signoff-dual-2 and
+signoff-dual-lvs of commit 6928737, and run place-dual of the region table
+committed in 6928737.
 
 | target | requirement | base, `TALKERS = 1` | final, `TALKERS = 2` |
 |---|---|---|---|
@@ -37,7 +40,7 @@ the records beside it.
 | bit-exact reports | every report equals the model's | 13 of 13 bench items, 16 of 16 gate-level runs (signoff-full-2) | 15 of 15 bench items, 20 of 20 gate-level runs (signoff-dual-1) |
 | coverage | 90% of lines and branches | 98.4% lines, 98.0% branches (signoff-full-2) | 98.3% lines, 98.0% branches (signoff-dual-1) |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (signoff-full-2); every survivor answered by a unit test or proof | 27 of 30, 17 of 20 (signoff-dual-1); both new survivors answered by unit tests |
-| size | about 98,000 and 106,000 cells | 104,098 cells (flow) | 109,397 cells (dual) |
+| size | about 98,000 and 106,000 cells | 104,098 cells (flow) | 109,502 cells (dual) |
 | die | square, at most 7 mm2 | 2,782 um, 7.74 mm2 (open, three attempts) | same outline |
 | utilization | 61% and about 66% | 60.9% scan-inserted, 63.6% placed (flow) | 63.8% scan-inserted, 66.5% placed (place-dual) |
 | setup, slow corner | no negative slack | +0.113 ns func (signoff-full-2) | +0.034 ns func (signoff-dual-2) |
