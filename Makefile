@@ -129,7 +129,7 @@ signoff-base:
 signoff-dual:
 	$(MAKE) gds routed-picture TALKERS=2 BUILD=$(DUAL_BUILD)
 	signoff run signoff/arnprior_dual.toml --out $(SIGNOFF_OUT)/arnprior_dual; echo $$? > $(DUAL_BUILD)/signoff.status
-	$(MAKE) -k $(OWN_CHECKS) idle-ratio TALKERS=2 BUILD=$(DUAL_BUILD) VERIFY=$(DUAL_BUILD)/verify EQUIV=$(DUAL_BUILD)/equiv \
+	$(MAKE) -k $(OWN_CHECKS) xcheck-stitched idle-ratio TALKERS=2 BUILD=$(DUAL_BUILD) VERIFY=$(DUAL_BUILD)/verify EQUIV=$(DUAL_BUILD)/equiv \
 	  POWER=$(DUAL_BUILD)/power GRID_EM_RUN=$(SIGNOFF_OUT)/arnprior_dual; echo $$? >> $(DUAL_BUILD)/signoff.status
 	@! grep -qv '^0$$' $(DUAL_BUILD)/signoff.status
 

@@ -7,13 +7,13 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(foreach name,$(SRAM_NAMES),$(KIT)/sg13g2_sram/verilog/$(name).v)
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist scan-sim
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-stitched scan-sim
 
-# reset from an unknown start, on the RTL and the synthesized netlist
+# reset from an unknown start, on the RTL, the synthesized netlist and the stitched netlist of the placed database
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_NETLIST ?= $(NETLIST)
 
-xcheck: xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist xcheck-stitched
 
 xcheck-rtl:
 	@mkdir -p $(VERIFY)/xcheck
@@ -48,3 +48,11 @@ scan-sim: $(SCAN_NETLIST)
 	$(call run_four_state,$(VERIFY)/scan/scan.f,scan_tb,$(VERIFY)/scan/scan.log)
 	@grep -q '^SCAN PASS' $(VERIFY)/scan/scan.log
 	@echo "scan shift on $(SCAN_NETLIST): pass"
+
+# the reset check on the stitched netlist, whose chains end on the scan_out pads
+xcheck-stitched: $(SCAN_NETLIST)
+	@mkdir -p $(VERIFY)/xcheck
+	@printf '%s\n' $(SCAN_NETLIST) $(KIT_MODELS) tests/xcheck/xcheck_tb.sv > $(VERIFY)/xcheck/stitched.f
+	$(call run_four_state,$(VERIFY)/xcheck/stitched.f,xcheck_tb,$(VERIFY)/xcheck/stitched.log)
+	@grep -q '^XCHECK PASS' $(VERIFY)/xcheck/stitched.log
+	@echo "reset check on $(SCAN_NETLIST): pass"

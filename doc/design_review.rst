@@ -302,10 +302,11 @@ Scan segments
        every gate is open in capture. A stuck-at on an enable net from the
        sequencer to a GATE pin passes every pattern.
      - test escape
-     - Open, an RTL change not made in this revision: SCE from ``scan_en``
-       alone. The gate pins are stated in the floorplan chapter, and
-       synthesis adds no other gate (five in the routed netlist).
-     - not covered
+     - Fixed: SCE takes ``scan_en`` alone (``arnprior_core``), so in
+       capture each gate follows its functional enable. The gate pins are
+       stated in the floorplan chapter, and synthesis adds no other gate.
+     - clocking unit test (``test_mode`` high with ``scan_en`` low leaves
+       every gate closed at idle; fails on the earlier OR)
    * - S7
      - A buffer on a segment link before the stitch would end the segment
        early and leave its later line flip-flops on no chain.
@@ -403,10 +404,10 @@ Scan segments
        netlist fails (``scan_out`` 0xx0xxxx), while ``make xcheck`` runs
        before stitching, where ``scan_out`` is tied low.
      - check gap
-     - Open, a flow or test change not made in this revision: end every
-       chain on a flip-flop with a reset, or leave ``scan_out`` out of the
-       reset check. The interface chapter states it.
-     - reset check on the routed netlist, failing
+     - Fixed: the stitcher ends every chain on a single scan flip-flop with
+       a functional reset, and the reset check also runs on the stitched
+       netlist of the placed database.
+     - ``make xcheck-stitched`` (part of ``make xcheck``)
    * - S19
      - The plan routes signals on Metal2 to Metal5, the requirements on
        Metal1 to Metal5.

@@ -300,8 +300,8 @@ the processing logic, in place of the synchronizer outputs and of the
 registered soft reset. No shifted value can then reset a flip-flop, including
 a 1 in ``CONTROL[0]`` or a 0 in a synchronizer stage. The five clock gates
 (``sg13g2_slgcp_1``, the interfaces, each lane and each grid half) take the
-functional enable from the sequencer on GATE and ``scan_en`` OR ``test_mode``
-on SCE. Synthesis adds no other clock gate.
+functional enable from the sequencer on GATE and ``scan_en`` on SCE.
+Synthesis adds no other clock gate.
 
 =============================================  ===========  ================
 pin                                            shift        capture
@@ -314,8 +314,12 @@ clocks                                         25 MHz, all  one pulse of one
                                                together     clock
 =============================================  ===========  ================
 
-Because SCE sees ``test_mode``, every gate stays open in capture, and the
-enable nets from the sequencer to the GATE pins are not tested by scan.
+Every gate is open in shift. In capture each gate passes the clock only
+where its functional enable, which the sequencer's scan flip-flops drive, is
+high, so a fault on an enable net from the sequencer to a GATE pin changes
+what the gated flip-flops capture. Until the design review's finding S6 the
+SCE pin also took ``test_mode``, which held every gate open in capture and
+left those nets untested.
 
 In capture every scan flip-flop takes its D input. The line flip-flops are
 clocked as in function, so each segment moves one place and its head takes the
@@ -358,8 +362,11 @@ the leads from the north pads to the chain ends are long. In the base they
 measure up to about 3.9 mm from pad to chain end, and 34 mm over all 16 leads.
 They are ordinary nets for repair, routing and shift-mode timing.
 
-Six of the eight chains in the base end on a flip-flop without a reset, so
-``scan_out`` on those chains is unknown after reset until the first shift.
+Each chain ends on a single scan flip-flop with a functional reset: the
+stitcher moves the chain's last such element, outside synchronizer pairs, to
+its end, so ``scan_out`` is low once reset is applied (``make
+xcheck-stitched``). Until the design review's finding S18 six of the eight
+chains ended on a line or data flip-flop without a reset.
 
 The stitcher writes the chains to ``scan_chains.txt`` in the build folder.
 Each chain starts with a line ``chain N CLOCK LENGTH``, followed by one line

@@ -25,10 +25,10 @@ pin                direction  clock        function
 ``ring_in``        in         ring_clk     ring frames from the previous node
 ``ring_out``       out        ring_clk     ring frames to the next node
 ``report_ready``   out        ring_clk     a report is waiting to be read
-``scan_en``        in         shift        high to shift, low for a capture, low in operation
-``test_mode``      in         static       high in test (resets from ``rst_n``, gates open), low in operation
+``scan_en``        in         shift        high to shift (opens every clock gate), low for a capture, low in operation
+``test_mode``      in         static       high in test (resets from ``rst_n``), low in operation
 ``scan_in[7:0]``   in         shift        scan chain inputs
-``scan_out[7:0]``  out        shift        scan chain outputs, may be unknown after reset
+``scan_out[7:0]``  out        shift        scan chain outputs, low after reset
 =================  =========  ===========  ==========================================
 
 Chains 0 to 5 are clocked by ``core_clk``, chain 6 by ``tdm_bclk`` and chain

@@ -76,7 +76,7 @@ the root of ``core_clk``: one for each lane, one for each grid-engine half (the
 tracker is on half 0's), and one for the spectrum-store and GCC-store
 interfaces. Each opens one cycle before its logic's first use in a hop and
 closes when the hop's report is written. Every gate is open while soft reset is
-active and while ``scan_en`` or ``test_mode`` is high. The frame-buffer and
+active and while ``scan_en`` is high. The frame-buffer and
 delay-table macros and their write paths, the TDM receiver, the sample writer
 with its energy accumulators, the sequencer, the register file and the ring
 node stay on the free-running clocks. This keeps idle standard-cell power below

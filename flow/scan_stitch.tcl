@@ -163,6 +163,34 @@ proc keep_pairs {order follows} {
   return $result
 }
 
+# a flip-flop with a functional reset: its RESET_B is driven, and not by a tie cell
+proc has_reset {block name} {
+  set inst [$block findInst $name]
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]}]
+    }
+  }
+  return 0
+}
+
+# A chain ends on a single flip-flop with a functional reset, so that scan_out is known once reset is applied:
+# the last such element of the chain moves to its end. Synchronizer stages and their followers stay in place.
+proc end_on_reset {block names length follows} {
+  set paired [concat [dict keys $follows] [dict values $follows]]
+  for {set i [expr {[llength $names] - 1}]} {$i >= 0} {incr i -1} {
+    set name [lindex $names $i]
+    if {[dict get $length $name] == 1 && $name ni $paired && [has_reset $block $name]} {
+      return [concat [lreplace $names $i $i] [list $name]]
+    }
+  }
+  error "no flip-flop with a reset to end a chain on"
+}
+
 set chains_of {}
 foreach {chain domain} $scan_chains {
   dict lappend chains_of $domain $chain
@@ -194,7 +222,8 @@ dict for {domain chains} $chains_of {
       incr passed [dict get $length [lindex $order $end]]
       incr end
     }
-    dict set chain_flops [lindex $chains $i] [lrange $order $start [expr {$end - 1}]]
+    dict set chain_flops [lindex $chains $i] \
+      [end_on_reset $block [lrange $order $start [expr {$end - 1}]] $length $follows]
     set start $end
   }
 }

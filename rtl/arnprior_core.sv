@@ -134,7 +134,9 @@ module arnprior_core #(
   );
 
   // clock gates at the root of core_clk
-  assign test_enable = scan_en | test_mode;
+  // scan_en alone opens the gates for shift; in capture each gate follows its functional enable, so a fault
+  // on an enable is observable
+  assign test_enable = scan_en;
 
   clock_gate u_gate_if (
     .clk         (core_clk),

@@ -99,7 +99,7 @@ module clocking_tb;
     rst_n = 1'b1;
     expect_gates("idle", 1'b0, 3000);
 
-    // scan_en or test_mode opens every gate
+    // scan_en opens every gate; test_mode alone leaves each gate to its functional enable
     @(negedge core_clk);
     scan_en = 1'b1;
     expect_gates("scan_en high", 1'b1, 200);
@@ -109,7 +109,12 @@ module clocking_tb;
 
     @(negedge core_clk);
     test_mode = 1'b1;
-    expect_gates("test_mode high", 1'b1, 200);
+    expect_gates("test_mode high, scan_en low", 1'b0, 200);
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    expect_gates("test_mode and scan_en high", 1'b1, 200);
+    @(negedge core_clk);
+    scan_en = 1'b0;
     @(negedge core_clk);
     test_mode = 1'b0;
     expect_gates("test_mode low again", 1'b0, 200);
