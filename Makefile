@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SYNTH_UNITS ?= arnprior_core tdm_receiver sample_writer frame_buffer snapshot sequencer transform lane grid grid_half tracker register_file ring_node
 
 # die side in um: 61% of the scan-inserted cell area with the macros, inside the pad ring and core ring at the kit minimums
-DIE_SIZE ?= 2782
+DIE_SIZE ?= 2818
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc

@@ -11,12 +11,13 @@ of the rows. The numbers below are those of the flow settings
 Die and pad ring
 ----------------
 
-The die side is set by ``DIE_SIZE`` in the Makefile. Each side loses 309 um
+The die side is set by ``DIE_SIZE`` in the Makefile. Each side loses 326.4 um
 outside the core, and the core starts on the first site (0.48 um) and row
-(3.78 um) line beyond that, at x = 309.12 um and y = 309.96 um. The core is
-the die side less 618.24 um, rounded down to the same grids. Every figure in the
-ring is the kit's minimum, from the SG13G2 Layout Rules and from the seal ring
-that the kit's generator draws:
+(3.78 um) line from there, at x = 326.4 um and y = 328.86 um. The core ends on
+the last site and row line at least 326.4 um inside the far die edges. Every
+figure in the ring is the kit's minimum, from the SG13G2 Layout Rules (the
+recommended rules included) and from the seal ring that the kit's generator
+draws:
 
 ==========================  =========  =============================================
 part (die edge inward)      width      minimum set by
@@ -24,8 +25,9 @@ part (die edge inward)      width      minimum set by
 seal ring                   36.4 um    the kit's generator: 25 um edge box, Passiv
                                        ring 4.2 um (Seal.e), 3 um gap, EdgeSeal ring
                                        4.2 um (Seal.a, Seal.f)
-seal ring to bond pad       7.6 um     Pad.d, pad space to EdgeSeal 7.5 um (6.9 Pad
-                                       Dimensions)
+seal ring to bond pad       25 um      Pad.dR, recommended pad space to EdgeSeal
+                                       25 um (6.9 Pad Dimensions); Pad.d alone asks
+                                       7.5 um
 bond pad                    70 um      the bond pad cell, abutting its I/O cell
 I/O cell                    180 um     the kit's I/O cells
 I/O cell to core ring       2 um       TM1.b and TM2.b (5.22 TopMetal1, 5.25
@@ -38,40 +40,42 @@ core ring to core           1 um       keeps the ring's via stacks clear of the
 ==========================  =========  =============================================
 
 The pad's distance to the seal ring is taken from the bond pad's outline, not
-from its passivation opening, which lies 2.1 um further in. Two recommended
-rules are not met. Pad.dR asks for 25 um from pad to EdgeSeal, which the
-earlier ring held (33.6 um). Sign-off holds recommended rules too, and failed
-it on 43 pads (run signoff-full-2), so the ring's true minimum has a seal-ring
-offset of 61.4 um, 17.4 um more on each side, and the core below needs a die
-of 2,818 um (7.94 mm2). The layout has not been rebuilt at that die. Pad.d1R asks for 11.2 um from pad to
-Activ, and the opening is 8.1 um from the I/O cell's Activ in either ring. The run record ``runs/die-ring.rst``
-shows the ring clean by the kit's DRC deck.
+from its passivation opening, which lies 2.1 um further in. The seal-ring
+offset (the bond pad's distance from the die edge) is 36.4 + 25 = 61.4 um. The
+ring of run die-ring took Pad.d alone (7.6 um, offset 44 um, 309 um a side),
+and sign-off, which holds the recommended rules too, failed Pad.dR on 43 pads
+(run signoff-full-2); the ring now takes 17.4 um more on each side. One
+recommended rule is not met: Pad.d1R asks for 11.2 um from pad to Activ, and
+the opening is 8.1 um from the I/O cell's Activ, as the kit's I/O cell and
+bond pad draw them. The run record ``runs/die-ring.rst`` shows that ring clean
+by the kit's DRC deck.
 
 The die is set once, square, from 61% utilization of the scan-inserted cells
 (see Utilization) with this ring:
 
-==================  ==============  ==============  ==============
-figure              trial           first outline   settled
-==================  ==============  ==============  ==============
-outside the core    360 um          360 um          309 um
-die side            2,640 um        2,920 um        2,782 um
-die area            6.97 mm2        8.53 mm2        7.74 mm2
-core                1,920 x 1,920   2,199.84 x      2,163.36 x
-                                    2,196.18 um     2,162.16 um
-core area           3.69 mm2        4.83 mm2        4.68 mm2
-macros              1.612 mm2       1.612 mm2       1.612 mm2
-core less macros    2.075 mm2       3.219 mm2       3.066 mm2
-==================  ==============  ==============  ==============
+==================  ==============  ==============  ==============  ==============
+figure              trial           first outline   Pad.d ring      settled
+==================  ==============  ==============  ==============  ==============
+outside the core    360 um          360 um          309 um          326.4 um
+die side            2,640 um        2,920 um        2,782 um        2,818 um
+die area            6.97 mm2        8.53 mm2        7.74 mm2        7.94 mm2
+core                1,920 x 1,920   2,199.84 x      2,163.36 x      2,164.80 x
+                                    2,196.18 um     2,162.16 um     2,162.16 um
+core area           3.69 mm2        4.83 mm2        4.68 mm2        4.68 mm2
+macros              1.612 mm2       1.612 mm2       1.612 mm2       1.612 mm2
+core less macros    2.075 mm2       3.219 mm2       3.066 mm2       3.069 mm2
+==================  ==============  ==============  ==============  ==============
 
 The first outline is that of run place-2920-h, with the earlier ring (seal
 ring offset 70 um, core ring 10 um wide, 4 um apart, 6 um from the core, 10 um
-from the I/O cells). The settled die holds the core that 1.868 mm2 of
-scan-inserted cells need at 61%, 1.868 / 0.61 + 1.612 = 4.675 mm2, and
-2,782 um is the smallest whole side whose core, rounded down to the site and
-row grids, is at least that large (2,781 um gives 4.667 mm2). It exceeds the
-7 mm2 of the requirements by 0.74 mm2. A 7 mm2 die (2,645 um) leaves a core of
-4.11 mm2 inside this ring, which at 61% holds 1.524 mm2 of scan-inserted
-cells, 18% less than the design has. The three attempts at the gap are in the
+from the I/O cells); the Pad.d ring is that of runs flow3 and signoff-full-2.
+The settled die holds the core that 1.868 mm2 of scan-inserted cells need at
+61%, 1.868 / 0.61 + 1.612 = 4.675 mm2, and 2,818 um is the smallest whole side
+whose core, on the site and row grids, is at least that large (2,817 um gives
+2,163.84 x 2,158.38 um, 4.670 mm2). It exceeds the 7 mm2 of the requirements
+by 0.94 mm2. A 7 mm2 die (2,645 um) leaves a core of 1,992.00 x 1,988.28 um,
+3.96 mm2, inside this ring, which at 61% holds 1.433 mm2 of scan-inserted
+cells, 23% less than the design has. The three attempts at the gap are in the
 run records die-scan (delay lines as scan segments, taken), die-ring (the ring
 at the kit's minimum, taken) and die-arith (the lanes' arithmetic, 0.8%, not
 taken). What remains is the cell area of the two lanes, 81% of the total, and
@@ -105,16 +109,16 @@ back to back. An MX row has its pins on its north edge, an R0 row on its south
 edge.
 
 ===  ===========  ===========  ============================================  ========  =========
-row  orientation  pins toward  macros, west to east                          width     y (2,782)
+row  orientation  pins toward  macros, west to east                          width     y (2,818)
 ===  ===========  ===========  ============================================  ========  =========
-1    MX           band A       FB0 (256x48), DT0 (256x64), GCC0 (256x32)     1,807.7   309.96
-2    R0           band A       FB1, DT1, GCC1                                1,807.7   559.44
-3    MX           lane 0       DL0a, DL0b (2P 256x32)                        1,410.8   684.18
-4    R0           lane 0       SS0, SS1 (256x64)                             1,574.1   1,262.52
-5    MX           lane 1       SS2, SS3                                      1,574.1   1,387.26
-6    R0           lane 1       DL1a, DL1b                                    1,410.8   1,946.70
-7    MX           band B       FB2, DT2, GCC2                                1,807.7   2,090.34
-8    R0           band B       FB3, DT3, GCC3                                1,807.7   2,351.16
+1    MX           band A       FB0 (256x48), DT0 (256x64), GCC0 (256x32)     1,807.7   328.86
+2    R0           band A       FB1, DT1, GCC1                                1,807.7   578.34
+3    MX           lane 0       DL0a, DL0b (2P 256x32)                        1,410.8   703.08
+4    R0           lane 0       SS0, SS1 (256x64)                             1,574.1   1,281.42
+5    MX           lane 1       SS2, SS3                                      1,574.1   1,406.16
+6    R0           lane 1       DL1a, DL1b                                    1,410.8   1,965.60
+7    MX           band B       FB2, DT2, GCC2                                1,807.7   2,109.24
+8    R0           band B       FB3, DT3, GCC3                                1,807.7   2,370.06
 ===  ===========  ===========  ============================================  ========  =========
 
 The floorplan script finds each macro by its master and by the path of its
@@ -134,7 +138,7 @@ sample writer, register file) 0.3. A weight under 0.3 would leave band A
 narrower than the 100 um that the pins of six macros need.
 
 =========  =======================================  ==================
-band       between                                  height (2,782)
+band       between                                  height (2,818)
 =========  =======================================  ==================
 A          rows 1 and 2                             130.7 um
 lane 0     rows 3 and 4                             441.4 um
@@ -142,8 +146,8 @@ lane 1     rows 5 and 6                             440.7 um
 B          rows 7 and 8                             142.0 um
 =========  =======================================  ==================
 
-East of the rows a column of logic joins all bands: 356 um wide beside rows 1,
-2, 7 and 8, 589 um beside rows 4 and 5 and 753 um beside rows 3 and 6. Signals
+East of the rows a column of logic joins all bands: 357 um wide beside rows 1,
+2, 7 and 8, 591 um beside rows 4 and 5 and 754 um beside rows 3 and 6. Signals
 between bands run there, since the macros block Metal1 to Metal4 and Metal5
 runs only east and west.
 

@@ -12,9 +12,9 @@ set func_sdc constraints/func.sdc
 # floorplan
 # die, pad ring and core in um; the core is what the pad ring and the core ring leave, on the site and row grid
 set die_size $::env(DIE_SIZE)
-# The seal ring that the kit's generator draws ends 36.4 um inside the die edge, and rule Pad.d keeps a pad
-# 7.5 um from it.
-set sealring_offset 44.0
+# The seal ring that the kit's generator draws ends 36.4 um inside the die edge. Rule Pad.d keeps a pad 7.5 um
+# from its EdgeSeal ring and the recommended rule Pad.dR 25 um, which sign-off holds: 36.4 + 25 = 61.4 um.
+set sealring_offset 61.4
 set bondpad_size 70.0
 set io_length 180.0
 # The I/O cells' TopMetal1 and TopMetal2 obstructions reach their inner edge, so the core ring keeps rule TM2.b
