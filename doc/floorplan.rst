@@ -260,11 +260,14 @@ clock structure, and changes only the placement regions
 (``flow/regions_dual.tcl``, read when ``TALKERS`` is 2). With the base's regions
 its grid engine logic and second tracker would fill the grid region to 143%.
 The grid region therefore also takes the east column beside row 3 beyond
-380 um, which lane 0 gives up, the delay-table word registers join band A
-beside their macros, the second report joins the register file's side of
-band B, and the east column beside rows 4 and 5 grows 80 um westward for both
-trackers and the track assignment. Every region then stands at or under 80%
-at global placement (run place-dual).
+380 um, which lane 0 gives up, the second report joins the register file's
+side of band B, and the east column beside rows 4 and 5 grows 80 um westward
+for both trackers and the track assignment. Every region then stands at or
+under 80% at global placement (run place-dual), and the grid region at 82.3%
+on the 2,818 um die. The delay-table word registers stay with the engine, as
+in the base: they select among all four delay-table macros, and placed in
+band A they drew the read bits of DT2 and DT3 into band A through its only
+exit, east of rows 1 and 2, which overflowed (run route-dual-2818).
 
 The floorplan check (``make check-floorplan``) holds the placed design to the
 row table, the halos, the pad sides, the core ring (both nets on every side, at

@@ -2,9 +2,9 @@
 dict set place_regions grid east {{1 0 {}} {2 0 {}} {3 380 {}}}
 dict set place_regions lane_0 east {{3 0 380} {4 250 320}}
 
-# delay-table word registers into band A, beside DT0 and DT1
-dict set place_regions south cells [concat [dict get $place_regions south cells] {
-  {u_core/u_grid/u_delay_table.read_data} {u_core/u_grid/u_delay_table.select_}}]
+# The delay-table word registers stay with the grid engine in the east column, as in the base. They select among
+# all four delay-table macros, and in band A they drew the 128 read bits of DT2 and DT3 from band B into band A
+# through its only exit, east of rows 1 and 2, which then overflowed (run route-dual-2818).
 
 # second report next to the register file, at the east end of band B
 dict set place_regions north cells [concat [dict get $place_regions north cells] {{u_core/u_register_file/g_second.}}]

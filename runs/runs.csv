@@ -35,3 +35,11 @@ signoff-full-2,whole sign-off,0.113,0.00,0.052,0,"2,977 (M2Fil.a2, Offgrid, Pad.
 record-2782,sign-off record,0.113,0.00,0.052,,,2.040 cells,"bench, size, placement, routing, power, slack, constrained, exceptions and clocks with --record on build/flow: 17 figures written to runs/signoff.csv"
 kitdrc-2782,own DRC tables,,,,,"0 filler, 13,312 Metal1 pins off grid inside SRAM macros",,"the kit deck on the base GDS rebuilt with the mended fill: density tables pass, metalnfiller and offgrid tables show no filler marker"
 signoff-dual-lvs,sign-off lvs,,,,,,,"final revision, build/dual: lvs 27 of 27"
+route-dual-2818-a,global route (stopped),-0.049 (clock tree),-0.292 (clock tree),0.030,12 edges (14 at macro pins),,,"final revision on the 2,818 um die with the table of place-dual-c: band A's exit east of rows 1 and 2 overflows"
+route-dual-2818-b,global route (stopped),,,,2 edges,,,"TopMetal1 offset 15.22 um, the stripes' gcell phase of the 2,782 um die; not taken, the power grid stays the base's"
+route-dual-2818-c,global route (stopped),,,,4 edges,,,"TopMetal1 offset 16.95 um, stripe wholly east of the exit's gcell; not taken"
+route-dual-2818-d,global route (stopped),,,,12 edges,,,"TopMetal1 offset 10.65 um, stripe wholly in the exit's gcell; not taken"
+route-dual-2818-e,global route (stopped),-0.123 (clock tree),-1.574 (clock tree),0.031,22 edges,,,"band A east of the rows in the grid region, south region to the rows' end; not taken"
+route-dual-2818-f,global route (stopped),-0.025 (clock tree),-0.117 (clock tree),0.030,9 edges,,,"grid half 0 in a region of its own west of the exit; not taken"
+route-dual-2818-g,global route (stopped),-0.049 (clock tree),-0.292 (clock tree),0.030,12 edges,,,"signals also on Metal1; not taken"
+route-dual-2818-h,global route,0.020 (clock tree),0.000 (clock tree),0.030,0,,,"delay-table word registers back in the grid region, as in the base: taken (flow/regions_dual.tcl)"
