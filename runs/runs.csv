@@ -43,3 +43,6 @@ route-dual-2818-e,global route (stopped),-0.123 (clock tree),-1.574 (clock tree)
 route-dual-2818-f,global route (stopped),-0.025 (clock tree),-0.117 (clock tree),0.030,9 edges,,,"grid half 0 in a region of its own west of the exit; not taken"
 route-dual-2818-g,global route (stopped),-0.049 (clock tree),-0.292 (clock tree),0.030,12 edges,,,"signals also on Metal1; not taken"
 route-dual-2818-h,global route,0.020 (clock tree),0.000 (clock tree),0.030,0,,,"delay-table word registers back in the grid region, as in the base: taken (flow/regions_dual.tcl)"
+flow-2818,GDS,0.167,0.00,0.046,0,,1.951 placed (63.6%),"base built by make at commit 04b9912 on the 2,818 um die; flow's own timing on sign-off's SPEF; own checks pass (clock 2.690 ns / 0.319 ns, idle 9.74%)"
+dual-2818,GDS,0.186,0.00,0.053,0,,2.038 placed (66.4%),"final revision built by make at commit 798eb2c; own checks pass (floorplan at 69%, clock 2.448 ns / 0.223 ns, idle 10.29%, equivalence, scan shift, stitched reset check)"
+signoff-2818,whole sign-off,0.123,0.00,0.051,0,0 rule markers,2.041 cells,"base, flow-2818 at commit 04b9912: SIGNOFF FAIL, 26 pass; electrical fails on the scan_en tree's slew (2.733 ns against 2.507), drc only on three stale pending rows; die goal open; figures recorded"
