@@ -213,7 +213,10 @@ load (see the Power chapter), shared by four supply pads, so a pad feeds about
 53 mA into the ring, 57 mA with the final drop's 8% more logic. Even if all of
 it ran one way, a 5 um ring stays at 76% of the TopMetal1 limit (15 mA/um) and
 71% of the TopMetal2 limit (16 mA/um). Sign-off's IR analysis feeds the grid at
-its TopMetal2 pins, so the ring's own drop is not part of its figure. Static IR drop and current density are not yet analysed.
+its TopMetal2 pins, so the ring's own drop is not part of its figure. On the
+settled die the static IR drop is 0.17% (VDD) and the worst grid segment
+carries 47.7% of its DC limit (run signoff-2818b and its own current-density
+check).
 
 Utilization
 -----------
@@ -229,16 +232,17 @@ scan-inserted cells come to 1.868 mm2 (run flow3, stage scan swap).
 ==============================  ===========  ==============  ==============
 figure                          trial        first outline   settled
 ==============================  ===========  ==============  ==============
-core less macros                2.075 mm2    3.219 mm2       3.066 mm2
-cells at 61%                    1.266 mm2    1.964 mm2       1.870 mm2
+core less macros                2.075 mm2    3.219 mm2       3.069 mm2
+cells at 61%                    1.266 mm2    1.964 mm2       1.872 mm2
 scan-inserted cells             1.969 mm2    1.969 mm2       1.868 mm2
 utilization                     94.9%        61.2%           60.9%
 placed cells                    (none)       2.048 mm2       1.951 mm2
                                              (63.6%)         (63.6%)
 ==============================  ===========  ==============  ==============
 
-The placed figures are those of runs place-2920-b and flow3 after detailed
-placement.
+The placed figures are those of runs place-2920-b and flow-2818 after
+detailed placement (the floorplan check's report); the final revision places
+2.038 mm2, 66.4% (run dual-2818).
 
 The final revision keeps the base core. Its additions come to
 dA = 0.085 mm2 of scan-inserted cells at synthesis, mostly the grid engine's
@@ -253,7 +257,8 @@ is the figure that the requirement's "about 66% after the final drop" bounds. Th
 the requirements allow would give 61% x 1.08 = 65.9%. Placement buffering
 multiplies the cell area by about 1.04 (1.951 / 1.868 in flow3), so the
 final revision places at about 1.04 U2 = 66.4%, and 8% more logic would place
-at about 68.5%. Run place-dual placed it at 66.5%.
+at about 68.5%. Run place-dual placed it at 66.5% on the 2,782 um die, and run
+dual-2818 at 66.4% on the settled die.
 
 The final revision keeps the base's die, pads, macro rows, power grid and
 clock structure, and changes only the placement regions

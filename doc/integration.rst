@@ -11,8 +11,8 @@ Interface chapter.
 Every figure below names the run that gave it (``runs/``). Both revisions,
 the base (``TALKERS`` = 1) and the final (``TALKERS`` = 2), share the die,
 pads, pins, macros, power grid and clock structure. The layouts are those that
-make builds into ``build/flow`` (run flow, base) and ``build/dual`` (run dual,
-final).
+make builds into ``build/flow`` (run flow-2818, base) and ``build/dual`` (run
+dual-2818, final), at commit 657e1f5.
 
 Die
 ---
@@ -20,13 +20,13 @@ Die
 ===========================  ==================================  ======================
 figure                       value                               run
 ===========================  ==================================  ======================
-die                          2,782 x 2,782 um, 7.74 mm2          signoff-full-2
-core                         2,163.36 x 2,162.16 um, 4.68 mm2    signoff-full-2
-standard-cell area, base     2.040 mm2                           signoff-full-2
-standard-cell area, final    2.115 mm2                           dual
+die                          2,818 x 2,818 um, 7.94 mm2          signoff-2818b
+core                         2,164.80 x 2,162.16 um, 4.68 mm2    signoff-2818b
+standard-cell area, base     2.041 mm2                           signoff-2818b
+standard-cell area, final    2.121 mm2                           signoff-dual-2818
 SRAM macros                  20, 1.612 mm2                       floorplan chapter
-flip-flops, base             18,417, every one on a scan chain   flow
-flip-flops, final            19,148, every one on a scan chain   dual
+flip-flops, base             18,417, every one on a scan chain   flow-2818
+flip-flops, final            19,148, every one on a scan chain   dual-2818
 ===========================  ==================================  ======================
 
 Pads and supplies
@@ -90,10 +90,12 @@ insertion and 0.6 ns of skew.
 ============  ==========  ========  ==================
 clock         insertion   skew      run
 ============  ==========  ========  ==================
-``core_clk``  2.688 ns    0.231 ns  flow (base)
-              2.695 ns    0.315 ns  dual (final)
-``tdm_bclk``  0.898 ns    0.050 ns  flow
-``ring_clk``  1.576 ns    0.080 ns  flow
+``core_clk``  2.689 ns    0.320 ns  flow-2818 (base)
+              2.445 ns    0.222 ns  dual-2818 (final)
+``tdm_bclk``  0.956 ns    0.028 ns  flow-2818
+              1.064 ns    0.041 ns  dual-2818
+``ring_clk``  1.607 ns    0.068 ns  flow-2818
+              1.574 ns    0.027 ns  dual-2818
 ============  ==========  ========  ==================
 
 Reset
@@ -130,29 +132,34 @@ build folder. No chain inverts its data.
 chain  clock         base        final       pads
 =====  ============  ==========  ==========  =================================
 0      ``core_clk``  3,011       3,132       ``scan_in[0]``, ``scan_out[0]``
-1      ``core_clk``  3,011       3,133       ``scan_in[1]``, ``scan_out[1]``
-2      ``core_clk``  3,011       3,133       ``scan_in[2]``, ``scan_out[2]``
-3      ``core_clk``  3,004       3,133       ``scan_in[3]``, ``scan_out[3]``
-4      ``core_clk``  3,008       3,125       ``scan_in[4]``, ``scan_out[4]``
-5      ``core_clk``  3,021       3,141       ``scan_in[5]``, ``scan_out[5]``
+1      ``core_clk``  2,979       3,139       ``scan_in[1]``, ``scan_out[1]``
+2      ``core_clk``  3,043       3,127       ``scan_in[2]``, ``scan_out[2]``
+3      ``core_clk``  2,992       3,103       ``scan_in[3]``, ``scan_out[3]``
+4      ``core_clk``  3,030       3,170       ``scan_in[4]``, ``scan_out[4]``
+5      ``core_clk``  3,011       3,126       ``scan_in[5]``, ``scan_out[5]``
 6      ``tdm_bclk``  220         220         ``scan_in[6]``, ``scan_out[6]``
 7      ``ring_clk``  131         131         ``scan_in[7]``, ``scan_out[7]``
 =====  ============  ==========  ==========  =================================
 
-The lengths are those of runs flow and dual.
+The lengths are those of runs flow-2818 and dual-2818. Each chain ends on a
+scan flip-flop with a functional reset, so every ``scan_out`` is low once
+reset is applied (``make xcheck-stitched``).
 
 The tester shifts as follows:
 
-* ``test_mode`` and ``scan_en`` are high for the whole shift. This selects the
-  scan inputs, opens every clock gate and bypasses the reset synchronizers.
+* ``test_mode`` and ``scan_en`` are high for the whole shift. ``scan_en``
+  selects the scan inputs and opens every clock gate; ``test_mode`` bypasses
+  the reset synchronizers.
 * ``rst_n`` is held high, so that no chain is cleared.
 * All three clocks run at 25 MHz (40 ns). Inputs are forced and outputs are
   strobed at 40% of the period, which gives each port 16 ns outside the chip.
-* The longest chain takes 3,021 shift cycles in the base and 3,141 in the
-  final revision, 125.6 us at 25 MHz. The chains of
+* The longest chain takes 3,043 shift cycles in the base and 3,170 in the
+  final revision, 126.8 us at 25 MHz. The chains of
   the three clocks may be shifted together or one clock at a time.
 
-In operation ``scan_en`` and ``test_mode`` are tied low on the board. Only the
+In capture ``scan_en`` is low and ``test_mode`` high, and each clock gate
+follows its functional enable from the sequencer. In operation ``scan_en`` and
+``test_mode`` are tied low on the board. Only the
 shift mode is constrained and checked. The scan shift simulation
 (``make scan-sim``) passes a pattern through every chain on the layout's
 netlist, with all clocks together and with each clock alone.
@@ -168,8 +175,8 @@ the Power checks chapter.
 ==============================  ==========  ==========  ============  ====================
 netlist                         full load   idle        idle ratio    run
 ==============================  ==========  ==========  ============  ====================
-base, synthesized               187.4 mW    18.2 mW     9.73%         flow
-final, synthesized              189.3 mW    19.5 mW     10.29%        dual
+base, synthesized               187.3 mW    18.2 mW     9.74%         flow-2818
+final, synthesized              189.3 mW    19.5 mW     10.29%        dual-2818
 ==============================  ==========  ==========  ============  ====================
 
 The ratio on the routed netlist with its parasitics was last measured on the
@@ -178,17 +185,19 @@ repeated on the settled layouts.
 
 The specification's limit on the idle ratio is 15%.
 
-==================================  ==========================  ===============
-figure                              value                       run
-==================================  ==========================  ===============
-chip power on the workload window   256.2 mW, base              signoff-full-2
-                                    260.3 mW, final             signoff-dual-2
-static IR drop                      0.12% VDD, 0.13% VSS, base  signoff-full-2
-worst grid segment against its      59.8% of the limit, base    grid-em on
-DC current limit                                                signoff-full-2
-current of each core rail           about 210 mA, about 53 mA   grid-em (8b21edf)
+==================================  ============================  =======================
+figure                              value                         run
+==================================  ============================  =======================
+chip power on the workload window   258.5 mW, base                signoff-2818b
+                                    257.8 mW, final               signoff-dual-2818-part
+static IR drop                      0.17% VDD, 0.10% VSS, base    signoff-2818b
+                                    0.11% VDD, 0.11% VSS, final   signoff-dual-2818-part
+worst grid segment against its      47.7% of the limit, base      grid-em on signoff-2818b
+DC current limit                    49.2% of the limit, final     grid-em on
+                                                                  signoff-dual-2818-part
+current of each core rail           about 210 mA, about 53 mA     grid-em (8b21edf)
                                     a supply pad (estimate)
-==================================  ==========================  ===============
+==================================  ============================  =======================
 
 Views
 -----
@@ -251,7 +260,10 @@ or copied from elsewhere, the database and GDS are named as up to date:
 From the layout of signoff-flow2-1, with 2 threads, ``make views`` took
 10 min 46 s, of which sign-off's extraction took 10 min. With the parasitics of
 a sign-off run named by ``VIEWS_PARASITICS`` it took 15 s on the base (flow)
-and 12 s on the final revision (dual). The views of the first are:
+and 12 s on the final revision (dual). On the layouts of commit 657e1f5,
+``make views views-check`` took 14 s on the base with the parasitics of
+signoff-2818b and 25 s on the final revision with those of
+signoff-dual-2818-part, 12 files each. The views of the first are:
 
 ============================  ==================
 view                          size
@@ -270,25 +282,17 @@ the configuration lists none.
 Open items
 ----------
 
-Neither revision is signed off. These items stand in ``signoff/pending`` and
-the README with their figures.
+The base is at SIGNOFF OPEN (run signoff-2818b); the final revision has had no
+whole run. These items stand in ``signoff/pending`` and the README with their
+figures.
 
-==============================  ==============================================  ================
+==============================  ==============================================  =======================
 item                            figure                                          run
-==============================  ==============================================  ================
-DRC, pad to seal ring           43 bond pads 7.6 um from the EdgeSeal against   signoff-full-2
-                                the recommended 25 um (Pad.dR); a die of
-                                2,818 um meets it
-DRC, Metal2 fill                2,899 fillers over 5 um and 35 off grid on the  signoff-full-2
-                                run's GDS; the fill is mended, sign-off's DRC
-                                has not run since
-die area, both revisions        7.74 mm2, over the specification's 7 mm2,       signoff-full-2,
-                                after three attempts                            signoff-dual-2
-scan test of the clock gates    SCE of every gate takes ``scan_en`` or          design review S6
-                                ``test_mode``, so a stuck gate enable escapes
-                                scan test
-``scan_out`` after reset        unknown on the stitched netlist, since six      design review S18
-                                chains end on a flip-flop without reset
-final revision                  no whole sign-off run and no DRC; LVS passes    signoff-dual-1,
-                                                                                signoff-dual-lvs
-==============================  ==============================================  ================
+==============================  ==============================================  =======================
+die area, both revisions        7.94 mm2, over the specification's 7 mm2,       signoff-2818b
+                                after three attempts
+final revision                  no whole sign-off run; every check but DRC,     signoff-dual-2818-part,
+                                the goals and the record passes, and            signoff-dual-2818-func,
+                                sign-off's DRC has not run on its GDS           signoff-dual-2818-lvs
+==============================  ==============================================  =======================
+

@@ -46,3 +46,7 @@ route-dual-2818-h,global route,0.020 (clock tree),0.000 (clock tree),0.030,0,,,"
 flow-2818,GDS,0.167,0.00,0.046,0,,1.951 placed (63.6%),"base built by make at commit 04b9912 on the 2,818 um die; flow's own timing on sign-off's SPEF; own checks pass (clock 2.690 ns / 0.319 ns, idle 9.74%)"
 dual-2818,GDS,0.186,0.00,0.053,0,,2.038 placed (66.4%),"final revision built by make at commit 798eb2c; own checks pass (floorplan at 69%, clock 2.448 ns / 0.223 ns, idle 10.29%, equivalence, scan shift, stitched reset check)"
 signoff-2818,whole sign-off,0.123,0.00,0.051,0,0 rule markers,2.041 cells,"base, flow-2818 at commit 04b9912: SIGNOFF FAIL, 26 pass; electrical fails on the scan_en tree's slew (2.733 ns against 2.507), drc only on three stale pending rows; die goal open; figures recorded"
+signoff-dual-2818-part,sign-off timing and layout,0.063,0.00,0.057,0,,2.121 cells,"final revision, build/dual at commit 657e1f5: 20 checks pass (electrical, slack, power 257.8 mW, IR 0.11%); drc, lvs, goals and record not in this part"
+signoff-dual-2818-func,sign-off function,,,,,,,"final revision's RTL and netlists at commit 657e1f5: bench 15 of 15, coverage 98.3% / 98.0%, mutants 27 of 30 and 18 of 20, gatesim 20 of 20, equiv, rtl 7 of 7; latency 12,628 cycles"
+signoff-dual-2818-lvs,sign-off lvs,,,,,,,"final revision, build/dual at commit 657e1f5: lvs 27 of 27"
+signoff-2818b,whole sign-off,0.121,0.00,0.051,0,0 rule markers,2.041 cells,"base, build/flow at commit 657e1f5: SIGNOFF OPEN, 28 checks pass; only the die goal open (7.94 mm2); figures recorded"

@@ -7,8 +7,8 @@ and at the three corners, on the layout that make built into ``build/flow``
 mended Metal2 fill, the clock gates' SCE from ``scan_en`` alone (design review
 S6) and every scan chain ending on a flip-flop with a reset (S18). It ran from
 a clean export of that commit and took 1 h 58 min, with a peak of 16 GB.
-``route-2818.png`` beside this record is the layout's picture, written by
-``flow/picture.py``.
+The layout differs from that of run signoff-2818b only in the ECO rounds'
+cells, and ``route-2818.png`` shows the latter.
 
 Results
 -------
@@ -78,9 +78,9 @@ the last round did not make it.
 Fix: each ECO round repairs the design rules once more with ``scan_en`` and
 ``test_mode`` free of case analysis in both modes, with 10% of each slew limit
 in hand, and sets the case analysis again before anything else is timed
-(``flow/eco.tcl``). On the base the first round then made 673 new or resized
-cells, three more than before. Its layout had not been through a whole run
-when this record was written.
+(``flow/eco.tcl``, commit 657e1f5). On the base the first round then made 673
+new or resized cells, three more than before. Run signoff-2818b is the whole
+run of that layout.
 
 Not checked by this run: the own checks of the same layout (floorplan 63.6%
 placed, route check, clock report 2.690 ns insertion and 0.319 ns skew at slow,

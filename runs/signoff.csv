@@ -3,7 +3,7 @@ arnprior,bench_busy_end_ns,2.00934e+07
 arnprior,bench_busy_start_ns,2.00112e+07
 arnprior,bench_cycles,3.09055e+06
 arnprior,bench_report_latency_cycles,12612
-arnprior,cell_area_um2,2.04053e+06
+arnprior,cell_area_um2,2.04061e+06
 arnprior,core_area_um2,4.68064e+06
 arnprior,die_area_um2,7.94112e+06
 arnprior,excepted_endpoints,808
@@ -11,8 +11,8 @@ arnprior,exceptions,23
 arnprior,hold_slack_ns,0.051082
 arnprior,max_delays_ns,46.5
 arnprior,period_ns,6.5104
-arnprior,power_mw,258.529
-arnprior,setup_slack_ns,0.122722
+arnprior,power_mw,258.524
+arnprior,setup_slack_ns,0.121175
 arnprior,synth_cells,104114
 arnprior,timed_endpoints,63419
-arnprior,wire_length_um,7.64005e+06
+arnprior,wire_length_um,7.63751e+06

@@ -8,9 +8,9 @@ points in azimuth, elevation and range, and a tracker reports the talker's
 position over a daisy-chained register ring. The final revision keeps two
 candidates apart and tracks two talkers. The chip is one flat level in IHP
 SG13G2 at 153.6 MHz, with 20 SRAM macros and its pad ring, on a die of
-2,782 um square.
+2,818 um square.
 
-![routed base layout](runs/route-2782.png)
+![routed base layout](runs/route-2818.png)
 
 The plan is in [doc/specification.rst](doc/specification.rst), the pins,
 registers and report in [doc/interface.rst](doc/interface.rst), the floorplan in
@@ -21,72 +21,72 @@ step, and their versions, are in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Both revisions share the die, pads, macro rows, power grid and clock structure.
-The base revision (`TALKERS = 1`) had one whole sign-off run,
-signoff-full-2, on the layout that make built from a clean folder at commit
-34f9dee: SIGNOFF FAIL, with 27 checks passed, `drc` and `record` failed and
-the die goal open. The final revision (`TALKERS = 2`) was built the same
-way at commit 6928737 and has had every check but DRC (runs signoff-dual-1,
-signoff-dual-2 and signoff-dual-lvs); it has had no whole run. Every figure names
-the run that gave it; runs are recorded in [runs/runs.csv](runs/runs.csv) and
-the records beside it. The runs flow, signoff-full-2 and record-2782 are of
-commit 34f9dee, the runs dual, signoff-dual-1, signoff-dual-2 and
-signoff-dual-lvs of commit 6928737, and run place-dual of the region table
-committed in 6928737.
+Both revisions share the die, pads, macro rows, power grid and clock structure,
+and make builds each from a clean folder: the base (`TALKERS = 1`) into
+`build/flow`, the final revision (`TALKERS = 2`) into `build/dual`. The
+layouts and the runs below are of commit 657e1f5, whose flow and RTL are
+unchanged in later commits (records, documents and the README only).
+
+The base's whole sign-off run on its make-built layout, signoff-2818b, ends
+SIGNOFF OPEN, with 28 checks passed and only the die goal open. The final
+revision has had every check but `drc`, `record` and the goals on its
+make-built layout (runs signoff-dual-2818-part, signoff-dual-2818-func and
+signoff-dual-2818-lvs), and no whole run. Every figure names the run that
+gave it; runs are in [runs/runs.csv](runs/runs.csv) with the records beside
+it.
 
 | target | requirement | base, `TALKERS = 1` | final, `TALKERS = 2` |
 |---|---|---|---|
-| report latency | at most 15,360 cycles | 12,612 cycles (signoff-full-2 bench) | 12,628 cycles (signoff-dual-1 bench) |
-| bit-exact reports | every report equals the model's | 13 of 13 bench items, 16 of 16 gate-level runs (signoff-full-2) | 15 of 15 bench items, 20 of 20 gate-level runs (signoff-dual-1) |
-| coverage | 90% of lines and branches | 98.4% lines, 98.0% branches (signoff-full-2) | 98.3% lines, 98.0% branches (signoff-dual-1) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (signoff-full-2); every survivor answered by a unit test or proof | 27 of 30, 17 of 20 (signoff-dual-1); both new survivors answered by unit tests |
-| size | about 98,000 and 106,000 cells | 104,098 cells (flow) | 109,502 cells (dual) |
-| die | square, at most 7 mm2 | 2,782 um, 7.74 mm2 (open, three attempts) | same outline |
-| utilization | 61% and about 66% | 60.9% scan-inserted, 63.6% placed (flow) | 63.8% scan-inserted, 66.5% placed (place-dual) |
-| setup, slow corner | no negative slack | +0.113 ns func (signoff-full-2) | +0.034 ns func (signoff-dual-2) |
-| hold, slow and fast | no negative slack | +0.052 ns (signoff-full-2) | +0.054 ns (signoff-dual-2) |
-| clock insertion from the pad | at most 3.5 ns | 2.688 ns at slow (own report, flow) | 2.695 ns at slow (own report, dual) |
-| clock skew | at most 0.6 ns | 0.231 ns (own report, flow) | 0.315 ns (own report, dual) |
-| idle power | at most 15% of full load | 9.73% (own check, flow's netlist) | 10.29% (own check, dual's netlist) |
-| static IR drop | at most 3% a rail | 0.12% VDD, 0.13% VSS (signoff-full-2) | 0.12% VDD, 0.10% VSS (signoff-dual-2) |
-| grid current density | within DC limits | worst segment at 59.8% of its limit (own check on signoff-full-2) | worst segment at 55.9% of its limit (own check on signoff-dual-2) |
-| equivalence | final netlist equals the RTL | proved (signoff-full-2 equiv, rtl; own check) | proved (signoff-dual-1 equiv, rtl; own check) |
-| LVS | clean | 27 of 27 items (signoff-full-2) | 27 of 27 items (signoff-dual-lvs) |
-| DRC | clean, density included | density rules pass; 2,899 Metal2 fillers over 5 um, 35 off grid (fill mended since, not re-run) and 43 pads under the recommended 25 um from the seal ring (open) (signoff-full-2) | not run |
+| report latency | at most 15,360 cycles | 12,612 cycles (signoff-2818b bench) | 12,628 cycles (signoff-dual-2818-func bench) |
+| bit-exact reports | every report equals the model's | 13 of 13 bench items, 16 of 16 gate-level runs (signoff-2818b) | 15 of 15 bench items, 20 of 20 gate-level runs (signoff-dual-2818-func) |
+| coverage | 90% of lines and branches | 98.4% lines, 98.0% branches (signoff-2818b) | 98.3% lines, 98.0% branches (signoff-dual-2818-func) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (signoff-2818b); every survivor answered by a unit test or proof | 27 of 30, 18 of 20 (signoff-dual-2818-func); every survivor answered by a unit test or proof |
+| size | about 98,000 and 106,000 cells | 104,114 cells at synthesis (signoff-2818b) | 109,369 cells at synthesis (signoff-dual-2818-part) |
+| die | square, at most 7 mm2 | 2,818 um, 7.94 mm2 (open, three attempts) | same outline |
+| utilization | 61% and about 66% | 60.9% scan-inserted, 63.6% placed (flow-2818) | 63.7% scan-inserted (floorplan chapter), 66.4% placed (dual-2818) |
+| setup, slow corner | no negative slack | +0.121 ns func (signoff-2818b) | +0.063 ns func (signoff-dual-2818-part) |
+| hold, all corners | no negative slack | +0.051 ns (signoff-2818b) | +0.057 ns (signoff-dual-2818-part) |
+| slew, capacitance, fanout | within the limits | pass (signoff-2818b) | pass (signoff-dual-2818-part) |
+| clock insertion from the pad | at most 3.5 ns | 2.689 ns at slow (own report, flow-2818) | 2.445 ns at slow (own report, dual-2818) |
+| clock skew | at most 0.6 ns | 0.320 ns (own report, flow-2818) | 0.222 ns (own report, dual-2818) |
+| idle power | at most 15% of full load | 9.74% (own check, flow-2818's netlist) | 10.29% (own check, dual-2818's netlist) |
+| static IR drop | at most 3% a rail | 0.17% VDD, 0.10% VSS (signoff-2818b) | 0.11% VDD, 0.11% VSS (signoff-dual-2818-part) |
+| grid current density | within DC limits | worst segment at 47.7% of its limit (own check on signoff-2818b) | worst segment at 49.2% of its limit (own check on signoff-dual-2818-part) |
+| equivalence | final netlist equals the RTL | proved (signoff-2818b equiv, rtl; own check) | proved (signoff-dual-2818-func equiv, rtl; own check) |
+| LVS | clean | 27 of 27 items (signoff-2818b) | 27 of 27 items (signoff-dual-2818-lvs) |
+| DRC | clean, density included | every rule clean, 863 rules and density (signoff-2818b) | not run on this layout |
 
-The flow folders are `build/flow` (base) and `build/dual` (final); the own
-checks are `make clock-report`, `make idle-ratio`, `make grid-em`,
-`make scan-sim`, `make equiv` and `make check-floorplan` on them.
+The own checks are `make check-floorplan`, `route-check`, `clock-report`,
+`scan-sim`, `equiv`, `xcheck`, `idle-ratio` and `grid-em` on the build
+folders (runs flow-2818 and dual-2818).
 
 ## What is closed and open
 
-Closed on the base: every sign-off check of signoff-full-2 but those listed
-below, among them rtl, crossings and routing, which failed in the first whole
-run, and the density rules; and the own checks (floorplan, route check, clock
-report, scan shift, equivalence, four-state reset check on the synthesized
-netlist, idle ratio, grid current density). The figures of the record check
-were written after the run (run record-2782).
+Closed on the base (run signoff-2818b, SIGNOFF OPEN): every sign-off check,
+DRC with the recommended pad spacing Pad.dR and the mended Metal2 fill, LVS,
+both modes at every corner, electrical rules on every net; and the own checks
+(floorplan, route check, clock report, scan shift, equivalence, four-state
+reset check on the RTL and the synthesized and stitched netlists, idle ratio,
+grid current density). The earlier whole run on the same die, signoff-2818,
+failed on the slew of one net of the `scan_en` tree, which the flow did not
+repair, and on three pending rows of the earlier die under which nothing
+failed; the ECO rounds now repair the test controls' trees, and the rows are
+gone.
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- the die of 7.74 mm2 is over the 7 mm2 of the specification after three
+- the die of 7.94 mm2 is over the 7 mm2 of the specification after three
   attempts (delay lines as scan segments, the ring at the kit's minimum, the
-  lanes' arithmetic); the lanes hold 81% of the cell area and the kit's macros
-  are 0.27 mm2 over the specification's estimate (doc/floorplan.rst);
-- DRC on the base: the seal ring stands 7.6 um from the bond pads, which meets
-  rule Pad.d but not the recommended Pad.dR (25 um) that sign-off also holds;
-  meeting it needs a seal-ring offset of 61.4 um and a die of 2,818 um
-  (7.94 mm2), which was not rebuilt; and the free-form Metal2 fill of the run's
-  GDS broke M2Fil.a2 and the 5 nm grid, which the fill now avoids (own check)
-  but sign-off's DRC has not seen since;
-- two faults found by the review of the scan segments (doc/design_review.rst,
-  S6 and S18): every clock gate's test enable takes `scan_en` or `test_mode`,
-  so a stuck gate enable escapes scan test, and six chains end on a flip-flop
-  without reset, so `scan_out` is unknown after reset on the stitched netlist;
-- the final revision has had no whole sign-off run and no DRC; its GDS has
-  the fill of the base's whole run, before the mend.
+  lanes' arithmetic); the lanes hold 81% of the cell area, the kit's macros
+  are 0.27 mm2 over the specification's estimate, and the ring takes the
+  recommended 25 um between pad and seal ring (doc/floorplan.rst);
+- the final revision has had no whole sign-off run: on its make-built layout
+  every check but `drc`, the goals and `record` passes (runs
+  signoff-dual-2818-part, -func and -lvs), and sign-off's DRC has not run on
+  its GDS.
 
-Release 1.0 is not declared: it needs both revisions signed off in one outline.
+Release 1.0 is not declared: it needs a whole sign-off run of the final
+revision as well.
 
 ## Building and testing
 
