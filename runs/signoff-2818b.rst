@@ -48,6 +48,11 @@ DRC                             every rule clean   every rule clean
 verdict                         FAIL               OPEN (die goal)
 ==============================  =================  =================
 
+Continuous integration built the base again from a clean clone of commit
+dc871b9 (``bash .ci/run``, 19 min 31 s, passed): its ``placed.def``,
+``eco.def``, ``11_eco_signoff.odb`` and ``final.def`` have the same SHA-256
+sums as those of the layout that this run signed.
+
 The only item open is the die goal of the specification, 7 mm2, which three
 recorded attempts missed (floorplan chapter; runs die-scan, die-ring and
 die-arith). The die of 7.94 mm2 meets the goal of 8.53 mm2 derived at RTL
