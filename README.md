@@ -73,7 +73,8 @@ repair, and on three pending rows of the earlier die under which nothing
 failed; the ECO rounds now repair the test controls' trees, and the rows are
 gone.
 
-Open, with their rows in [signoff/pending](signoff/pending):
+Open (the die goal of each revision has its row in
+[signoff/pending](signoff/pending)):
 
 - the die of 7.94 mm2 is over the 7 mm2 of the specification after three
   attempts (delay lines as scan segments, the ring at the kit's minimum, the
