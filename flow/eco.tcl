@@ -73,21 +73,11 @@ remove_sram_hold_margin
 # constant in both modes, so that timing propagates no slew along them and the repairs above leave them as
 # they are (run signoff-2818: 2.73 ns on the scan_en tree against 2.51). The design rules are repaired once
 # more with the two ports free in both modes, with a tenth of each slew limit in hand for the extraction of
-# the new wires, and the case analysis is then set again as the constraints give it.
-proc set_test_controls {value} {
-  foreach {mode constant} {func 0 shift 1} {
-    set_mode $mode
-    if {$value eq "free"} {
-      unset_case_analysis [get_ports {scan_en test_mode}]
-    } else {
-      set_case_analysis $constant [get_ports {scan_en test_mode}]
-    }
-  }
-  set_mode func
-}
-set_test_controls free
+# the new wires, and the case analysis is then set again as each mode's constraints give it (flow/scenes.tcl
+# reads it from the SDC files).
+free_case_analysis {scan_en test_mode}
 repair_design -slew_margin 10 -cap_margin $load_margin
-set_test_controls held
+restore_case_analysis {scan_en test_mode}
 
 # Only new and resized cells may move: every other cell is locked while the rows are legalized.
 set changed {}
