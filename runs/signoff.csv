@@ -16,3 +16,20 @@ arnprior,setup_slack_ns,0.121175
 arnprior,synth_cells,104114
 arnprior,timed_endpoints,63419
 arnprior,wire_length_um,7.63751e+06
+arnprior_dual,bench_busy_end_ns,2.00935e+07
+arnprior_dual,bench_busy_start_ns,2.00112e+07
+arnprior_dual,bench_cycles,3.09456e+06
+arnprior_dual,bench_report_latency_cycles,12628
+arnprior_dual,cell_area_um2,2.12077e+06
+arnprior_dual,core_area_um2,4.68064e+06
+arnprior_dual,die_area_um2,7.94112e+06
+arnprior_dual,excepted_endpoints,810
+arnprior_dual,exceptions,23
+arnprior_dual,hold_slack_ns,0.056837
+arnprior_dual,max_delays_ns,46.5
+arnprior_dual,period_ns,6.5104
+arnprior_dual,power_mw,257.778
+arnprior_dual,setup_slack_ns,0.062535
+arnprior_dual,synth_cells,109369
+arnprior_dual,timed_endpoints,66617
+arnprior_dual,wire_length_um,8.01364e+06
