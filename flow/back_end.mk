@@ -83,3 +83,43 @@ $(addprefix clock-report-,$(CLOCK_CORNERS)): clock-report-%: $(CLOCK_REPORT_DB)
 	@mkdir -p $(BUILD)/reports
 	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=$* CLOCK_REPORT_OUT=$(BUILD)/reports/clock_$*.txt \
 	$(call run_layout,scripts/clock_report.tcl,$(BUILD)/reports/clock_$*.log)
+
+# Antenna ratios of the final GDS with the kit's antenna deck made stricter at run time: a net's ratio is counted
+# layer by layer as the metals are built up, a diode counts only where it is joined at that layer, and no other
+# credit is given for a driver that only a higher metal joins. The kit's deck as it stands gives that credit, and
+# the router's own antenna check reads the LEF's view, so this is the one check of the drawn antennas. Any
+# marker fails, as does a deck whose edits did not take or a report that is missing or unread.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := $(BUILD)/antenna
+ANTENNA_THREADS ?= 4
+
+$(ANTENNA_DIR)/strict.lyrdb: $(BUILD)/final.gds
+	@mkdir -p $(ANTENNA_DIR) $(BUILD)/reports
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" \
+	  $(KIT_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@for edit in "'has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' "script_dir = '$(KIT_DECKS)'"; do \
+	  grep -qF "$$edit" $(ANTENNA_DIR)/strict.drc || { echo "antenna-strict: the deck's edit did not take: $$edit"; exit 1; }; \
+	done
+	rm -f $@
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=$(TOP) -rd report=$(abspath $@.new) \
+	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/strict.log 2>&1 || { tail -20 $(ANTENNA_DIR)/strict.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: antenna-strict
+antenna-strict: $(ANTENNA_DIR)/strict.lyrdb
+	python3 scripts/antenna_report.py $< --report $(BUILD)/reports/antenna_strict.txt
+
+# The same deck and report on a bad input: one gate with a long Metal1 wire and no diode must give a marker.
+ANTENNA_TEST := build/antenna_test
+.PHONY: antenna-strict-test
+antenna-strict-test:
+	@mkdir -p $(ANTENNA_TEST)
+	$(PYTHON_EXE) tests/cases/antenna/make_gds.py $(ANTENNA_TEST)/final.gds antenna_wire
+	$(MAKE) --no-print-directory $(ANTENNA_TEST)/antenna/strict.lyrdb BUILD=$(ANTENNA_TEST) TOP=antenna_wire -o $(ANTENNA_TEST)/final.gds
+	@if python3 scripts/antenna_report.py $(ANTENNA_TEST)/antenna/strict.lyrdb --report $(ANTENNA_TEST)/antenna_strict.txt; then \
+	  echo "antenna-strict-test: FAIL, the bad input passed"; exit 1; \
+	else \
+	  grep -q '^Ant.b_Metal1  *[1-9]' $(ANTENNA_TEST)/antenna_strict.txt || { echo "antenna-strict-test: FAIL, no Ant.b marker"; exit 1; }; \
+	  echo "antenna-strict-test: pass, the bad input gives its Ant.b marker"; \
+	fi
