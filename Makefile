@@ -73,12 +73,15 @@ picture: $(BUILD)/placed.png
 flow: place picture
 
 PLACED_DEF ?= $(BUILD)/placed.def
+# the final revision adds about 8% logic in the same core: its placed utilization is held
+# to this ceiling (the specification asks about 66%; the base keeps utilization_limit)
+FINAL_UTILIZATION_LIMIT ?= 0.69
 
 check-floorplan: $(BUILD)/6_detail_place.odb
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --macros flow/macros.tcl \
 	  --lef $(TECH_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) --cell-lef $(CELL_LEF) --report $(BUILD)/reports/floorplan_check.txt \
-	  $(if $(filter 2,$(TALKERS)),--utilization-limit 0.69)
+	  $(if $(filter 2,$(TALKERS)),--utilization-limit $(FINAL_UTILIZATION_LIMIT))
 
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def

@@ -35,7 +35,8 @@ set pad_sides {
 }
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
-# utilization of the placed cells over the core less the macros, the ceiling that the final drop may reach
+# utilization of the placed cells over the core less the macros: the base revision's ceiling
+# (the final revision's ceiling is FINAL_UTILIZATION_LIMIT in the Makefile)
 set utilization_limit 0.66
 
 # macros
