@@ -12,7 +12,8 @@ Every figure below names the run that gave it (``runs/``). Both revisions,
 the base (``TALKERS`` = 1) and the final (``TALKERS`` = 2), share the die,
 pads, pins, macros, power grid and clock structure. The layouts are those that
 make builds into ``build/flow`` (run flow-2818, base) and ``build/dual`` (run
-dual-2818, final), at commit 657e1f5.
+dual-2818, final), at commit 657e1f5; a clean checkout of commit 1cb172f
+builds the same layouts (record signoff-dual-2818-whole).
 
 Die
 ---
@@ -189,12 +190,12 @@ The specification's limit on the idle ratio is 15%.
 figure                              value                         run
 ==================================  ============================  =======================
 chip power on the workload window   258.5 mW, base                signoff-2818b
-                                    257.8 mW, final               signoff-dual-2818-part
+                                    257.8 mW, final               signoff-dual-2818-whole
 static IR drop                      0.17% VDD, 0.10% VSS, base    signoff-2818b
-                                    0.11% VDD, 0.11% VSS, final   signoff-dual-2818-part
+                                    0.11% VDD, 0.11% VSS, final   signoff-dual-2818-whole
 worst grid segment against its      47.7% of the limit, base      grid-em on signoff-2818b
 DC current limit                    49.2% of the limit, final     grid-em on
-                                                                  signoff-dual-2818-part
+                                                                  signoff-dual-2818-whole
 current of each core rail           about 210 mA, about 53 mA     grid-em (8b21edf)
                                     a supply pad (estimate)
 ==================================  ============================  =======================
@@ -282,17 +283,17 @@ the configuration lists none.
 Open items
 ----------
 
-The base is at SIGNOFF OPEN (run signoff-2818b); the final revision has had no
-whole run. These items stand in ``signoff/pending`` and the README with their
-figures.
+Both revisions are at SIGNOFF OPEN on their whole runs (signoff-2818b and
+signoff-dual-2818-whole), with only the die goal open. That item stands in
+``signoff/pending`` and the README with its figure.
 
 ==============================  ==============================================  =======================
 item                            figure                                          run
 ==============================  ==============================================  =======================
-die area, both revisions        7.94 mm2, over the specification's 7 mm2,       signoff-2818b
-                                after three attempts
-final revision                  no whole sign-off run; every check but DRC,     signoff-dual-2818-part,
-                                the goals and the record passes, and            signoff-dual-2818-func,
-                                sign-off's DRC has not run on its GDS           signoff-dual-2818-lvs
+die area, both revisions        7.94 mm2, over the specification's 7 mm2,       signoff-2818b,
+                                after three attempts                            signoff-dual-2818-whole
+release 1.0                     not declared: no ``make signoff`` from a        none complete
+                                clean checkout has completed since the final
+                                revision's layout landed (the base half of
+                                commit 11e8d3f was cut off during DRC)
 ==============================  ==============================================  =======================
-

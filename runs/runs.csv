@@ -50,3 +50,5 @@ signoff-dual-2818-part,sign-off timing and layout,0.063,0.00,0.057,0,,2.121 cell
 signoff-dual-2818-func,sign-off function,,,,,,,"final revision's RTL and netlists at commit 657e1f5: bench 15 of 15, coverage 98.3% / 98.0%, mutants 27 of 30 and 18 of 20, gatesim 20 of 20, equiv, rtl 7 of 7; latency 12,628 cycles"
 signoff-dual-2818-lvs,sign-off lvs,,,,,,,"final revision, build/dual at commit 657e1f5: lvs 27 of 27"
 signoff-2818b,whole sign-off,0.121,0.00,0.051,0,0 rule markers,2.041 cells,"base, build/flow at commit 657e1f5: SIGNOFF OPEN, 28 checks pass; only the die goal open (7.94 mm2); figures recorded"
+signoff-dual-2818-whole,whole sign-off,0.063,0.00,0.057,0,0 rule markers,2.121 cells,"final revision, build/dual at commit 657e1f5 (the same layout as 1cb172f builds): SIGNOFF OPEN, 28 checks pass; only the die goal open (7.94 mm2); figures recorded"
+antenna-release,own antenna check,,,,,0 markers (31 rules),,make antenna-strict on both revisions' final GDS from a clean checkout of 1cb172f (check of commit 11e8d3f): no marker in either

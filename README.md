@@ -24,54 +24,56 @@ step, and their versions, are in [tools/README.rst](tools/README.rst).
 Both revisions share the die, pads, macro rows, power grid and clock structure,
 and make builds each from a clean folder: the base (`TALKERS = 1`) into
 `build/flow`, the final revision (`TALKERS = 2`) into `build/dual`. The
-layouts and the runs below are of commit 657e1f5, whose flow and RTL are
-unchanged in later commits (records, documents and the README only).
+layouts and the runs below are of commit 657e1f5. A clean checkout of commit
+1cb172f, whose ECO rounds read the test controls' case analysis from the SDC
+files, builds the same layouts: the same DEF, netlist and databases (SHA-256)
+and GDS files that differ only in their time stamps (record
+signoff-dual-2818-whole). Later commits change no input of the layouts.
 
-The base's whole sign-off run on its make-built layout, signoff-2818b, ends
-SIGNOFF OPEN, with 28 checks passed and only the die goal open. The final
-revision has had every check but `drc`, `record` and the goals on its
-make-built layout (runs signoff-dual-2818-part, signoff-dual-2818-func and
-signoff-dual-2818-lvs), and no whole run. Every figure names the run that
-gave it; runs are in [runs/runs.csv](runs/runs.csv) with the records beside
-it.
+Both whole sign-off runs on the make-built layouts end SIGNOFF OPEN, with 28
+checks passed and only the die goal open: signoff-2818b (base) and
+signoff-dual-2818-whole (final). Every figure names the run that gave it; runs
+are in [runs/runs.csv](runs/runs.csv) with the records beside it.
 
 | target | requirement | base, `TALKERS = 1` | final, `TALKERS = 2` |
 |---|---|---|---|
-| report latency | at most 15,360 cycles | 12,612 cycles (signoff-2818b bench) | 12,628 cycles (signoff-dual-2818-func bench) |
-| bit-exact reports | every report equals the model's | 13 of 13 bench items, 16 of 16 gate-level runs (signoff-2818b) | 15 of 15 bench items, 20 of 20 gate-level runs (signoff-dual-2818-func) |
-| coverage | 90% of lines and branches | 98.4% lines, 98.0% branches (signoff-2818b) | 98.3% lines, 98.0% branches (signoff-dual-2818-func) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (signoff-2818b); every survivor answered by a unit test or proof | 27 of 30, 18 of 20 (signoff-dual-2818-func); every survivor answered by a unit test or proof |
-| size | about 98,000 and 106,000 cells | 104,114 cells at synthesis (signoff-2818b) | 109,369 cells at synthesis (signoff-dual-2818-part) |
+| report latency | at most 15,360 cycles | 12,612 cycles (signoff-2818b bench) | 12,628 cycles (signoff-dual-2818-whole bench) |
+| bit-exact reports | every report equals the model's | 13 of 13 bench items, 16 of 16 gate-level runs (signoff-2818b) | 15 of 15 bench items, 20 of 20 gate-level runs (signoff-dual-2818-whole) |
+| coverage | 90% of lines and branches | 98.4% lines, 98.0% branches (signoff-2818b) | 98.3% lines, 98.0% branches (signoff-dual-2818-whole) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (signoff-2818b); every survivor answered by a unit test or proof | 27 of 30, 18 of 20 (signoff-dual-2818-whole); every survivor answered by a unit test or proof |
+| size | about 98,000 and 106,000 cells | 104,114 cells at synthesis (signoff-2818b) | 109,369 cells at synthesis (signoff-dual-2818-whole) |
 | die | square, at most 7 mm2 | 2,818 um, 7.94 mm2 (open, three attempts) | same outline |
 | utilization | 61% and about 66% | 60.9% scan-inserted, 63.6% placed (flow-2818) | 63.7% scan-inserted (floorplan chapter), 66.4% placed (dual-2818) |
-| setup, slow corner | no negative slack | +0.121 ns func (signoff-2818b) | +0.063 ns func (signoff-dual-2818-part) |
-| hold, all corners | no negative slack | +0.051 ns (signoff-2818b) | +0.057 ns (signoff-dual-2818-part) |
-| slew, capacitance, fanout | within the limits | pass (signoff-2818b) | pass (signoff-dual-2818-part) |
+| setup, slow corner | no negative slack | +0.121 ns func (signoff-2818b) | +0.063 ns func (signoff-dual-2818-whole) |
+| hold, all corners | no negative slack | +0.051 ns (signoff-2818b) | +0.057 ns (signoff-dual-2818-whole) |
+| slew, capacitance, fanout | within the limits | pass (signoff-2818b) | pass (signoff-dual-2818-whole) |
 | clock insertion from the pad | at most 3.5 ns | 2.689 ns at slow (own report, flow-2818) | 2.445 ns at slow (own report, dual-2818) |
 | clock skew | at most 0.6 ns | 0.320 ns (own report, flow-2818) | 0.222 ns (own report, dual-2818) |
 | idle power | at most 15% of full load | 9.74% (own check, flow-2818's netlist) | 10.29% (own check, dual-2818's netlist) |
-| static IR drop | at most 3% a rail | 0.17% VDD, 0.10% VSS (signoff-2818b) | 0.11% VDD, 0.11% VSS (signoff-dual-2818-part) |
-| grid current density | within DC limits | worst segment at 47.7% of its limit (own check on signoff-2818b) | worst segment at 49.2% of its limit (own check on signoff-dual-2818-part) |
-| equivalence | final netlist equals the RTL | proved (signoff-2818b equiv, rtl; own check) | proved (signoff-dual-2818-func equiv, rtl; own check) |
-| LVS | clean | 27 of 27 items (signoff-2818b) | 27 of 27 items (signoff-dual-2818-lvs) |
-| DRC | clean, density included | every rule clean, 863 rules and density (signoff-2818b) | not run on this layout |
+| static IR drop | at most 3% a rail | 0.17% VDD, 0.10% VSS (signoff-2818b) | 0.11% VDD, 0.11% VSS (signoff-dual-2818-whole) |
+| grid current density | within DC limits | worst segment at 47.7% of its limit (own check on signoff-2818b) | worst segment at 49.2% of its limit (own check on signoff-dual-2818-whole) |
+| equivalence | final netlist equals the RTL | proved (signoff-2818b equiv, rtl; own check) | proved (signoff-dual-2818-whole equiv, rtl; own check) |
+| LVS | clean | 27 of 27 items (signoff-2818b) | 27 of 27 items (signoff-dual-2818-whole) |
+| DRC | clean, density included | every rule clean, 863 rules and density (signoff-2818b) | every rule clean, 863 rules and density (signoff-dual-2818-whole) |
+| drawn antennas, kit deck made stricter | the kit's antenna rules | no marker in 31 rules (own check, antenna-release) | no marker in 31 rules (own check, antenna-release) |
 
 The own checks are `make check-floorplan`, `route-check`, `clock-report`,
-`scan-sim`, `equiv`, `xcheck`, `idle-ratio` and `grid-em` on the build
-folders (runs flow-2818 and dual-2818).
+`scan-sim`, `equiv`, `xcheck`, `idle-ratio`, `grid-em` and `antenna-strict` on
+the build folders (runs flow-2818, dual-2818 and antenna-release).
 
 ## What is closed and open
 
-Closed on the base (run signoff-2818b, SIGNOFF OPEN): every sign-off check,
-DRC with the recommended pad spacing Pad.dR and the mended Metal2 fill, LVS,
-both modes at every corner, electrical rules on every net; and the own checks
-(floorplan, route check, clock report, scan shift, equivalence, four-state
-reset check on the RTL and the synthesized and stitched netlists, idle ratio,
-grid current density). The earlier whole run on the same die, signoff-2818,
-failed on the slew of one net of the `scan_en` tree, which the flow did not
-repair, and on three pending rows of the earlier die under which nothing
-failed; the ECO rounds now repair the test controls' trees, and the rows are
-gone.
+Closed on both revisions (runs signoff-2818b and signoff-dual-2818-whole,
+SIGNOFF OPEN): every sign-off check, DRC with the recommended pad spacing
+Pad.dR and the mended Metal2 fill, LVS, both modes at every corner, electrical
+rules on every net; and the own checks (floorplan, route check, clock report,
+scan shift, equivalence, four-state reset check on the RTL and the synthesized
+and stitched netlists, idle ratio, grid current density, and the drawn
+antennas with the kit's deck made stricter). The earlier whole run of the base
+on the same die, signoff-2818, failed on the slew of one net of the `scan_en`
+tree, which the flow did not repair, and on three pending rows of the earlier
+die under which nothing failed; the ECO rounds now repair the test controls'
+trees, and the rows are gone.
 
 Open (the die goal of each revision has its row in
 [signoff/pending](signoff/pending)):
@@ -81,13 +83,12 @@ Open (the die goal of each revision has its row in
   lanes' arithmetic); the lanes hold 81% of the cell area, the kit's macros
   are 0.27 mm2 over the specification's estimate, and the ring takes the
   recommended 25 um between pad and seal ring (doc/floorplan.rst);
-- the final revision has had no whole sign-off run: on its make-built layout
-  every check but `drc`, the goals and `record` passes (runs
-  signoff-dual-2818-part, -func and -lvs), and sign-off's DRC has not run on
-  its GDS.
-
-Release 1.0 is not declared: it needs a whole sign-off run of the final
-revision as well.
+- release 1.0 is not declared: `make signoff`, which builds both revisions
+  from a clean checkout and runs their whole sign-off runs and own checks, has
+  not completed at a commit since the final revision's layout landed. Its
+  base half from a clean checkout of commit 11e8d3f passed every check from
+  lock to LVS and was cut off during DRC when its machine stopped; it gave no
+  verdict.
 
 ## Building and testing
 
@@ -103,6 +104,7 @@ counts as signed off. `build/` is a link to a folder outside the checkout.
 | `make test` | model tests, unit tests and the chip testbench |
 | `make flow` | synthesis and layout through placement, with a picture |
 | `make gds` | clock tree, routing, both ECO rounds and the GDS |
+| `make antenna-strict` | the drawn antennas of a build folder's GDS, with the kit's antenna deck made stricter (about an hour); `make antenna-strict-test` runs it on a bad input |
 | `make views` | hand-off views of a build folder: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make signoff` | both revisions from a clean checkout to GDS, their whole sign-off runs and the own checks |
 | `make ci` | the checks that continuous integration runs (`.ci/run`) |
