@@ -292,8 +292,8 @@ item                            figure                                          
 ==============================  ==============================================  =======================
 die area, both revisions        7.94 mm2, over the specification's 7 mm2,       signoff-2818b,
                                 after three attempts                            signoff-dual-2818-whole
-release 1.0                     not declared: no ``make signoff`` from a        none complete
-                                clean checkout has completed since the final
-                                revision's layout landed (the base half of
-                                commit 11e8d3f was cut off during DRC)
+release 1.0                     not declared: ``make signoff`` from a clean     release-80953ba
+                                checkout of 80953ba reproduced the base's
+                                verdict; its final-revision run was stopped
+                                before a verdict
 ==============================  ==============================================  =======================

@@ -83,12 +83,13 @@ Open (the die goal of each revision has its row in
   lanes' arithmetic); the lanes hold 81% of the cell area, the kit's macros
   are 0.27 mm2 over the specification's estimate, and the ring takes the
   recommended 25 um between pad and seal ring (doc/floorplan.rst);
-- release 1.0 is not declared: `make signoff`, which builds both revisions
-  from a clean checkout and runs their whole sign-off runs and own checks, has
-  not completed at a commit since the final revision's layout landed. Its
-  base half from a clean checkout of commit 11e8d3f passed every check from
-  lock to LVS and was cut off during DRC when its machine stopped; it gave no
-  verdict.
+- release 1.0 is not declared. `make signoff` from a clean checkout of
+  commit 80953ba reproduced the base's verdict (SIGNOFF OPEN, 29 checks
+  passed with the record check, only the die goal open; own checks pass) and
+  built the final revision's layout with the same DEF as
+  signoff-dual-2818-whole, but its final-revision sign-off run was stopped
+  before a verdict (record release-80953ba). The release needs that whole
+  `make signoff` to complete at one commit.
 
 ## Building and testing
 
