@@ -31,9 +31,12 @@ Base half
 
 The verdict and the figures are those of run signoff-2818b: synthesis 104,114
 cells, setup slack +0.121 ns, hold +0.051 ns, power 258.5 mW, report latency
-12,612 cycles; the record check found all 19 recorded figures unchanged.
-DRC took longer than in signoff-2818b because the final revision's layout was
-built beside it.
+12,612 cycles; the record check passed all 19 figures recorded in
+``runs/signoff.csv``. DRC took 12,216 s; the final revision's layout build and
+a continuous-integration run ran beside it.
+
+``release-80953ba.png`` is the routed base layout of this build, drawn by
+``flow/picture.py`` from ``build/flow/final.def`` and scaled down.
 
 Own checks, in the same make call (exit 0): floorplan pass (63.6% placed);
 route check pass (setup +0.166 ns at slow, hold +0.046 ns at fast); clock
