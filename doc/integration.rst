@@ -292,8 +292,9 @@ item                            figure                                          
 ==============================  ==============================================  =======================
 die area, both revisions        7.94 mm2, over the specification's 7 mm2,       signoff-2818b,
                                 after three attempts                            signoff-dual-2818-whole
-release 1.0                     not declared: ``make signoff`` from a clean     release-80953ba
-                                checkout of 80953ba reproduced the base's
-                                verdict; its final-revision run was stopped
-                                before a verdict
+release 1.0                     not declared: ``make signoff`` from a clean     release-e25c41d
+                                checkout of e25c41d rebuilt both layouts and
+                                reproduced the base's verdict; the final
+                                revision's run passed 27 checks and was
+                                stopped in DRC before a verdict
 ==============================  ==============================================  =======================

@@ -6,8 +6,8 @@ link to an empty folder and 8 threads, under ``/usr/bin/time -v``. It built the
 base (``TALKERS = 1``) into ``build/flow``, ran the whole sign-off run
 ``signoff run signoff/arnprior.toml`` and the own checks, then did the same for
 the final revision (``TALKERS = 2``) in ``build/dual`` with
-``signoff run signoff/arnprior_dual.toml``. Neither run had ``--record``, so
-each record check compared the run's figures with ``runs/signoff.csv``. The
+``signoff run signoff/arnprior_dual.toml``. Neither run had ``--record``; the
+base's record check compared its figures with ``runs/signoff.csv``. The
 sign-off command was version 1.6d.
 
 The final revision's layout was built in the same clone while the base's
@@ -17,9 +17,18 @@ it current ("Nothing to be done"). A continuous-integration run
 (``bash .ci/run`` on another clean clone of e25c41d, empty HOME) ran beside the
 base's sign-off run and passed in 31 minutes.
 
-Timeline (UTC, 2026-12-22): base build 17:33 to 17:51; base sign-off run
-17:51 to 21:31; base own checks to 21:59; final revision's sign-off run from
-21:59.
+Timeline (UTC, 2026-12-22 and 23): base build 17:33 to 17:51; base
+sign-off run 17:51 to 21:31; base own checks to 21:59; final revision's
+sign-off run from 21:59, stopped at 00:16 before its verdict.
+
+The release is not declared. ``make signoff`` runs one whole sign-off at a time,
+and on this machine the base's took 3 h 40 min, most of it the first part of
+the extra DRC rules; with the two builds and the own checks the whole target
+would have needed about 8 h 30 min (an estimate from the base's times), more
+than the time that was available for this run.
+Earlier, run signoff-dual-2818-whole's DRC took 6,917 s (1 h 55 min) in all,
+against 13,196 s for the base here and 12,216 s in run release-80953ba; the
+cause of the difference was not found.
 
 Base half
 ---------
@@ -67,21 +76,30 @@ check                           result
 Final revision's half
 ---------------------
 
-At 23:35 the final revision's sign-off run had passed 28 checks (lock,
-design, bench 15 of 15, placement, size, structure, grid, antenna, coverage,
-crossings, macros, equiv, mutants, parasitics, electrical, slack 36 of 36,
-corners, exceptions, constrained, clocks, sdc, gatesim 20 of 20, power,
-routing, ir, rtl, lvs 27 of 27 in 4,849 s) and was in DRC, which began at
-22:30. Its verdict, goals and record check were not yet known.
+The final revision's sign-off run passed 27 checks::
 
-Own checks of the final revision: the make call of the final revision's half
-runs them after its sign-off run. The same command
+   PASS  lock, design, bench (15 of 15), placement, size, structure, grid
+         (15 of 15), antenna, coverage, crossings (10 of 10), macros
+         (19 of 19), equiv, mutants, parasitics, electrical (19 of 19), slack
+         (36 of 36), corners (12 of 12), exceptions, constrained, clocks, sdc,
+         gatesim (20 of 20), power, routing, ir, rtl (7 of 7), lvs (27 of 27,
+         4,849 s)
+
+and was still in DRC when it was stopped at 00:16, so it gave no verdict, and
+its goals and record checks did not run. DRC began at 22:30; its parts other
+than the first part of the extra rules (density, the back-end deck and extra
+rules 1 to 4) had ended by 23:43, and that first part, which runs flat on one
+thread (as its log in the base's run says), had run for 1 h 46 min. In the
+base's run the same part ran from 18:18 to 21:31 (3 h 13 min), so the final
+revision's was not expected to end within the time left.
+
+Own checks of the final revision: the final revision's half runs them after
+its sign-off run, which did not end. The same command as in the Makefile
 (``make -k check-floorplan route-check clock-report scan-sim equiv grid-em
-xcheck-stitched idle-ratio TALKERS=2 BUILD=build/dual ...``, as in the
-Makefile) was started in the same clone at 22:44, while the sign-off run's DRC
-went on, once the run's IR results that ``grid-em`` reads were written; it
-ended with exit 0 at 23:05. The half's own make call then finds its file
-targets current and runs the phony ones again.
+xcheck-stitched idle-ratio TALKERS=2 BUILD=build/dual ...``) was run by hand
+in the same clone from 22:44, while the sign-off run's DRC went on and once the
+run's IR results that ``grid-em`` reads were written; it ended with exit 0 at
+23:05.
 
 ==============================  ==============================================
 check                           result

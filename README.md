@@ -47,8 +47,8 @@ are in [runs/runs.csv](runs/runs.csv) with the records beside it.
 | setup, slow corner | no negative slack | +0.121 ns func (signoff-2818b) | +0.063 ns func (signoff-dual-2818-whole) |
 | hold, all corners | no negative slack | +0.051 ns (signoff-2818b) | +0.057 ns (signoff-dual-2818-whole) |
 | slew, capacitance, fanout | within the limits | pass (signoff-2818b) | pass (signoff-dual-2818-whole) |
-| clock insertion from the pad | at most 3.5 ns | 2.689 ns at slow (own report, flow-2818) | 2.445 ns at slow (own report, dual-2818) |
-| clock skew | at most 0.6 ns | 0.320 ns (own report, flow-2818) | 0.222 ns (own report, dual-2818) |
+| clock insertion from the pad | at most 3.5 ns | 2.689 ns at slow (own report, flow-2818) | 2.445 ns at slow (own report, dual-2818 and release-e25c41d) |
+| clock skew | at most 0.6 ns | 0.320 ns (own report, flow-2818) | 0.222 ns (own report, dual-2818 and release-e25c41d) |
 | idle power | at most 15% of full load | 9.74% (own check, flow-2818's netlist) | 10.29% (own check, dual-2818's netlist) |
 | static IR drop | at most 3% a rail | 0.17% VDD, 0.10% VSS (signoff-2818b) | 0.11% VDD, 0.11% VSS (signoff-dual-2818-whole) |
 | grid current density | within DC limits | worst segment at 47.7% of its limit (own check on signoff-2818b) | worst segment at 49.2% of its limit (own check on signoff-dual-2818-whole) |
@@ -76,7 +76,7 @@ die under which nothing failed; the ECO rounds now repair the test controls'
 trees, and the rows are gone.
 
 Open (the die goal of each revision has its row in
-[signoff/pending](signoff/pending)):
+[signoff/pending](signoff/pending)), with the known limits of the flow:
 
 - the die of 7.94 mm2 is over the 7 mm2 of the specification after three
   attempts (delay lines as scan segments, the ring at the kit's minimum, the
@@ -84,12 +84,23 @@ Open (the die goal of each revision has its row in
   are 0.27 mm2 over the specification's estimate, and the ring takes the
   recommended 25 um between pad and seal ring (doc/floorplan.rst);
 - release 1.0 is not declared. `make signoff` from a clean checkout of
-  commit 80953ba reproduced the base's verdict (SIGNOFF OPEN, 29 checks
-  passed with the record check, only the die goal open; own checks pass) and
-  built the final revision's layout with the same DEF as
-  signoff-dual-2818-whole, but its final-revision sign-off run was stopped
-  before a verdict (record release-80953ba). The release needs that whole
-  `make signoff` to complete at one commit.
+  commit e25c41d (record
+  [release-e25c41d](runs/release-e25c41d.rst)) rebuilt both layouts bit for
+  bit (the same DEF and netlists as the runs above), reproduced the base's
+  verdict (SIGNOFF OPEN, 29 checks passed with the record check, only the die
+  goal open), and both revisions' own checks passed; the final revision's
+  sign-off run passed 27 checks and was stopped in DRC, before its verdict.
+  One whole sign-off runs at a time, and the base's took 3 h 40 min here,
+  mostly the first part of the extra DRC rules, which runs on one thread, so
+  the whole target needs about 8 h 30 min (an estimate from the base's
+  times). The release needs that `make signoff` to complete at one commit;
+- the test controls' trees (`scan_en`, `test_mode`) are repaired only in
+  the ECO rounds on the routed layout, not before routing;
+- `make antenna-strict` is not part of `make signoff`; it ran on both
+  revisions' GDS in run antenna-release, whose layouts the release run
+  rebuilt with the same DEF;
+- the net counts of run route-dual-2818 came from a script that is not kept
+  in the repository.
 
 ## Building and testing
 
