@@ -285,16 +285,13 @@ Open items
 
 Both revisions are at SIGNOFF OPEN on their whole runs (signoff-2818b and
 signoff-dual-2818-whole), with only the die goal open. That item stands in
-``signoff/pending`` and the README with its figure.
+``signoff/pending`` and the README with its figure. Release 1.0 is commit
+e25c41d: ``make signoff`` from a clean checkout of it reproduced both verdicts
+(record release-e25c41d, in two calls of make, as that record describes).
 
 ==============================  ==============================================  =======================
 item                            figure                                          run
 ==============================  ==============================================  =======================
 die area, both revisions        7.94 mm2, over the specification's 7 mm2,       signoff-2818b,
                                 after three attempts                            signoff-dual-2818-whole
-release 1.0                     not declared: ``make signoff`` from a clean     release-e25c41d
-                                checkout of e25c41d rebuilt both layouts and
-                                reproduced the base's verdict; the final
-                                revision's run passed 27 checks and was
-                                stopped in DRC before a verdict
 ==============================  ==============================================  =======================

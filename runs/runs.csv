@@ -53,4 +53,5 @@ signoff-2818b,whole sign-off,0.121,0.00,0.051,0,0 rule markers,2.041 cells,"base
 signoff-dual-2818-whole,whole sign-off,0.063,0.00,0.057,0,0 rule markers,2.121 cells,"final revision, build/dual at commit 657e1f5 (the same layout as 1cb172f builds): SIGNOFF OPEN, 28 checks pass; only the die goal open (7.94 mm2); figures recorded"
 antenna-release,own antenna check,,,,,0 markers (31 rules),,make antenna-strict on both revisions' final GDS from a clean checkout of 1cb172f (check of commit 11e8d3f): no marker in either
 release-80953ba,make signoff (base half),0.121,0.00,0.051,0,0 rule markers,2.041 cells,"clean checkout of 80953ba: base SIGNOFF OPEN, 29 checks pass incl. record; only the die goal open; own checks pass; final revision half stopped before a verdict, release not declared"
-release-e25c41d,make signoff (both halves),0.121,0.00,0.051,0,0 rule markers,2.041 cells,"clean checkout of e25c41d, figures of the base half: both layouts rebuilt bit for bit; base SIGNOFF OPEN, 29 checks pass incl. record, only the die goal open; own checks of both revisions pass; final revision run passed 27 checks, stopped in DRC before a verdict; release not declared"
+release-e25c41d,make signoff (base half),0.121,0.00,0.051,0,0 rule markers,2.041 cells,"clean checkout of e25c41d, first call of make signoff: both layouts rebuilt bit for bit; base SIGNOFF OPEN, 29 checks pass incl. record, only the die goal open; base own checks pass; the final revision's half was stopped in DRC and ran again in row release-e25c41d-dual"
+release-e25c41d-dual,make signoff-dual (final revision's half),0.063,0.00,0.057,0,0 rule markers,2.121 cells,"same checkout, second call: final revision SIGNOFF OPEN, 29 checks pass incl. record, only the die goal open; own checks pass; with the base half above, release 1.0 at e25c41d"

@@ -35,6 +35,19 @@ checks passed and only the die goal open: signoff-2818b (base) and
 signoff-dual-2818-whole (final). Every figure names the run that gave it; runs
 are in [runs/runs.csv](runs/runs.csv) with the records beside it.
 
+**Release 1.0 is commit e25c41d.** `make signoff` from a clean checkout of
+it (record [release-e25c41d](runs/release-e25c41d.rst)) rebuilt both layouts
+bit for bit (the same DEF and netlists as the runs above) and reproduced both
+verdicts: SIGNOFF OPEN with 29 checks passed, the record check among them,
+and only the die goal open, for the base and the final revision; the own
+checks of both passed. The target's two halves ran in that one checkout in
+two calls of make: `make signoff`, which completed the base's half on
+2026-12-22 and was stopped in the final revision's, and `make signoff-dual`
+on 2026-12-23, which ran the final revision's half whole. In one call the
+target needs about 8 h 45 min on this machine. Later commits change only
+documents and run records. Release 1.0 is not signed off: neither revision
+has SIGNOFF PASS while the die goal is open.
+
 | target | requirement | base, `TALKERS = 1` | final, `TALKERS = 2` |
 |---|---|---|---|
 | report latency | at most 15,360 cycles | 12,612 cycles (signoff-2818b bench) | 12,628 cycles (signoff-dual-2818-whole bench) |
@@ -64,7 +77,7 @@ the build folders (runs flow-2818, dual-2818 and antenna-release).
 ## What is closed and open
 
 Closed on both revisions (runs signoff-2818b and signoff-dual-2818-whole,
-SIGNOFF OPEN): every sign-off check, DRC with the recommended pad spacing
+SIGNOFF OPEN, reproduced at release 1.0 by release-e25c41d): every sign-off check, DRC with the recommended pad spacing
 Pad.dR and the mended Metal2 fill, LVS, both modes at every corner, electrical
 rules on every net; and the own checks (floorplan, route check, clock report,
 scan shift, equivalence, four-state reset check on the RTL and the synthesized
@@ -83,17 +96,9 @@ Open (the die goal of each revision has its row in
   lanes' arithmetic); the lanes hold 81% of the cell area, the kit's macros
   are 0.27 mm2 over the specification's estimate, and the ring takes the
   recommended 25 um between pad and seal ring (doc/floorplan.rst);
-- release 1.0 is not declared. `make signoff` from a clean checkout of
-  commit e25c41d (record
-  [release-e25c41d](runs/release-e25c41d.rst)) rebuilt both layouts bit for
-  bit (the same DEF and netlists as the runs above), reproduced the base's
-  verdict (SIGNOFF OPEN, 29 checks passed with the record check, only the die
-  goal open), and both revisions' own checks passed; the final revision's
-  sign-off run passed 27 checks and was stopped in DRC, before its verdict.
-  One whole sign-off runs at a time, and the base's took 3 h 40 min here,
-  mostly the first part of the extra DRC rules, which runs on one thread, so
-  the whole target needs about 8 h 30 min (an estimate from the base's
-  times). The release needs that `make signoff` to complete at one commit;
+- `make signoff` in one call takes about 8 h 45 min here, mostly the first
+  part of the extra DRC rules, which runs flat on one thread (3 h 13 min and
+  3 h 11 min in release-e25c41d); one whole sign-off runs at a time;
 - the test controls' trees (`scan_en`, `test_mode`) are repaired only in
   the ECO rounds on the routed layout, not before routing;
 - `make antenna-strict` is not part of `make signoff`; it ran on both
