@@ -77,16 +77,17 @@ the build folders (runs flow-2818, dual-2818 and antenna-release).
 ## What is closed and open
 
 Closed on both revisions (runs signoff-2818b and signoff-dual-2818-whole,
-SIGNOFF OPEN, reproduced at release 1.0 by release-e25c41d): every sign-off check, DRC with the recommended pad spacing
-Pad.dR and the mended Metal2 fill, LVS, both modes at every corner, electrical
-rules on every net; and the own checks (floorplan, route check, clock report,
-scan shift, equivalence, four-state reset check on the RTL and the synthesized
-and stitched netlists, idle ratio, grid current density, and the drawn
-antennas with the kit's deck made stricter). The earlier whole run of the base
-on the same die, signoff-2818, failed on the slew of one net of the `scan_en`
-tree, which the flow did not repair, and on three pending rows of the earlier
-die under which nothing failed; the ECO rounds now repair the test controls'
-trees, and the rows are gone.
+SIGNOFF OPEN, reproduced at release 1.0 by release-e25c41d): every sign-off
+check, DRC with the recommended pad spacing Pad.dR and the mended Metal2 fill,
+LVS, both modes at every corner, electrical rules on every net; and the own
+checks (floorplan, route check, clock report, scan shift, equivalence,
+four-state reset check on the RTL and the synthesized and stitched netlists,
+idle ratio, grid current density, and the drawn antennas with the kit's deck
+made stricter). The earlier whole run of the base on the same die,
+signoff-2818, failed on the slew of one net of the `scan_en` tree, which the
+flow did not repair, and on three pending rows of the earlier die under which
+nothing failed; the ECO rounds now repair the test controls' trees, and the
+rows are gone.
 
 Open (the die goal of each revision has its row in
 [signoff/pending](signoff/pending)), with the known limits of the flow:
