@@ -24,26 +24,27 @@ in the same clone and build folder, ``make signoff-dual`` ran the final
 revision's half again, whole, from 01:00 to 04:53 (3 h 53 min, exit 0).
 
 ``make signoff`` has two prerequisites, ``signoff-base`` and ``signoff-dual``,
-each of which builds its revision (if not current), runs its whole sign-off
-run and then its own checks, and fails if any of them failed. The first call
-of ``make signoff`` completed ``signoff-base`` (exit 0) and was stopped in
+each of which builds its revision (if not current), runs its whole sign-off run
+and then its own checks, and fails if any of them failed. The first call of
+``make signoff`` completed ``signoff-base`` (exit 0) and was stopped in
 ``signoff-dual``; the second call was ``make signoff-dual`` alone, which ran
-that half from its start: its build step found both layouts current, and its
-sign-off run wrote a new result into the same output folder. Both halves thus
-ran whole in one clean checkout of e25c41d, in two calls of make on two days.
+that half from its start: its build step found the final revision's layout
+current ("Nothing to be done"), and its sign-off run wrote a new result into
+the same output folder. Both halves thus ran whole in one clean checkout of
+e25c41d, in two calls of make on two days.
 
 Both verdicts of the README are reproduced: base SIGNOFF OPEN and final
-revision SIGNOFF OPEN, each with 29 checks passed, the record check among
-them, and only the die goal open. Release 1.0 is declared at commit e25c41d
-on the strength of this record. In one call, ``make signoff`` needs about 8 h 45 min on this
-machine (base half 4 h 26 min, the final revision's build 24 min, its half
-3 h 53 min), longer than a run may last on this machine (8 h), hence the
-two calls.
-The first part of the extra DRC rules, which runs flat on one thread, took
-3 h 13 min in the base's run and 3 h 11 min in the final revision's. Earlier, run signoff-dual-2818-whole's DRC
-took 6,917 s (1 h 55 min) in all, against 13,196 s for the base and 13,305 s
-for the final revision here and 12,216 s in run release-80953ba; the cause of
-the difference was not found.
+revision SIGNOFF OPEN, each with 29 checks passed, the record check among them,
+and only the die goal open. Release 1.0 is declared at commit e25c41d on the
+strength of this record. In one call, ``make signoff`` needs about 8 h 45 min
+on this machine (base half 4 h 26 min, the final revision's build 24 min, its
+half 3 h 53 min), longer than a run may last on this machine (8 h), hence the
+two calls. The first part of the extra DRC rules, which runs flat on one
+thread, took 3 h 13 min in the base's run and 3 h 11 min in the final
+revision's. Earlier, run signoff-dual-2818-whole's DRC took 6,917 s (1 h 55
+min) in all, against 13,196 s for the base and 13,305 s for the final revision
+here and 12,216 s in run release-80953ba; the cause of the difference was not
+found.
 
 Base half
 ---------
@@ -138,12 +139,12 @@ base's run the same part ran from 18:18 to 21:31 (3 h 13 min), so the final
 revision's was not expected to end within the time left.
 
 Own checks of the final revision in that first attempt: the final revision's
-half runs them after its sign-off run, which did not end then. The same command as in the Makefile
-(``make -k check-floorplan route-check clock-report scan-sim equiv grid-em
-xcheck-stitched idle-ratio TALKERS=2 BUILD=build/dual ...``) was run by hand
-in the same clone from 22:44, while the sign-off run's DRC went on and once the
-run's IR results that ``grid-em`` reads were written; it ended with exit 0 at
-23:05.
+half runs them after its sign-off run, which did not end then. The same command
+as in the Makefile (``make -k check-floorplan route-check clock-report scan-sim
+equiv grid-em xcheck-stitched idle-ratio TALKERS=2 BUILD=build/dual ...``) was
+run by hand in the same clone from 22:44, while the sign-off run's DRC went on
+and once the run's IR results that ``grid-em`` reads were written; it ended
+with exit 0 at 23:05.
 
 ==============================  ==============================================
 check                           result
