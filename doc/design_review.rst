@@ -6,8 +6,9 @@ through it. Each row gives the failing case, its severity, the fix that the
 plan now carries (or why there is none) and the test or run that covers it.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S4 from a
 second one, rows D1 to D12 from the review of the final revision's plan, and
-rows S5 to S19 from the review of the scan segments. Whether a test has passed is recorded in the testbench and run
-records, not here.
+rows S5 to S19 from the review of the scan segments, and rows E1 to E5 from
+the review of release 1.1's event-driven ``report_ready``. Whether a test has
+passed is recorded in the testbench and run records, not here.
 
 First review
 ------------
@@ -416,3 +417,68 @@ Scan segments
        pins on Metal1, so signals use Metal1 to Metal5. The floorplan
        chapter is corrected.
      - floorplan check (routing layers)
+
+Release 1.1
+-----------
+
+The planned change (``CONTROL[1]`` ``event_ready``, the event unread flag in
+``STATUS[2]``, and a registered select that feeds the existing ``report_ready``
+synchronizer) was reviewed with the requirements and the Interface chapter
+only, before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan said that ``report_ready`` follows a write of
+       ``event_ready`` within three ring cycles. The write is performed after
+       bit 63, then crosses the request toggle, the command and select
+       registers and the new register, and then the two ring synchronizer
+       stages and the output register. At 10 MHz that is the fifth ring edge,
+       and far later in ring cycles at the core rate.
+     - costs a rerun
+     - The Interface chapter bounds it as 5 ring cycles and 6 ``core_clk``
+       cycles after the edge that samples bit 63.
+     - bench run ``event_ready`` (monitor on every ``event_ready`` change)
+   * - E2
+     - The ECO splices three flip-flops into a ``core_clk`` chain, but the
+       shift simulation reads the release's chain description, whose chain is
+       three elements short.
+     - costs a rerun
+     - The ECO stage writes a new chain description in its own build folder,
+       with the new elements in place, and the shift simulation of the ECO
+       layout reads it.
+     - ``make eco-checks`` (``scan-sim``)
+   * - E3
+     - A host that pulses ``soft_reset`` by writing 1 and then 0, as the
+       chapter said, clears ``event_ready`` and is woken at every hop
+       afterwards.
+     - minor
+     - Both writes must carry the wanted ``event_ready``. The chapter says so
+       where it describes the pulse.
+     - bench run ``event_resets`` (writes 0x3, then 0x2)
+   * - E4
+     - A write of ``soft_reset`` that reaches the core one cycle before the
+       sequencer writes a report still lets that report through, with its
+       flags. If it is ``lost`` it is an event report, against the claim that
+       a track is never reported lost by a soft reset.
+     - minor
+     - The chapter states the case under Where requests meet: a report due
+       within two cycles of the write is still written, and the order is
+       free.
+     - not covered by a directed run, since the ring places the write only
+       to within 2 to 3 cycles
+   * - E5
+     - The table of resets had no row for the core domain held in reset while
+       the ring runs.
+     - minor
+     - Row added: the event bits stay 0, ``report_ready`` stays low and
+       accesses are dropped until the core's synchronizer releases.
+     - bench run ``event_resets`` (``core_clk`` held)
+

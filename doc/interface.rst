@@ -136,7 +136,8 @@ after ``rst_n``. Soft reset changes no register except as stated.
 address  name                  access  reset         contents
 =======  ====================  ======  ============  ================================================
 0x00     ``ID``                RO      0x41525031    chip identifier
-0x01     ``CONTROL``           RW      0             [0] ``soft_reset``
+0x01     ``CONTROL``           RW      0             [0] ``soft_reset``, [1] ``event_ready`` (from
+                                                     release 1.1)
 0x02     ``ENERGY_THRESHOLD``  RW      0xFFFFFFFF    hop energy threshold, unsigned
 0x03     ``SCORE_MIN``         RW      0             [23:0] smallest score that is a detection, signed
 0x04     ``TRACK_PARAMS``      RW      0x00023204    [5:0] ``jump_dist``, [11:8] ``jump_hops``,
@@ -145,7 +146,9 @@ address  name                  access  reset         contents
 0x06     ``DT_DATA_LO``        RW      0             delays of microphones 0 to 3, microphone m in [8m+7:8m]
 0x07     ``DT_DATA_HI``        RW      0             delays of microphones 4 to 7, microphone 4+m in [8m+7:8m];
                                                      a write stores the point and increments ``DT_ADDR``
-0x08     ``STATUS``            RO      0             [0] a hop is in flight, [1] a report is unread
+0x08     ``STATUS``            RO      0             [0] a hop is in flight, [1] a report is unread,
+                                                     [2] ``event_unread`` while ``event_ready`` is 1
+                                                     (from release 1.1)
 0x09     ``OVERRUN_COUNT``     RO      0             [15:0] skipped hops, saturating
 0x0A     ``DROP_COUNT``        RO      0             [15:0] TDM frames dropped, saturating
 0x0B     ``SYNC_ERRORS``       RO      0             [7:0] TDM frame-sync errors, saturating
@@ -162,8 +165,9 @@ address  name                  access  reset         contents
 =======  ====================  ======  ============  ================================================
 
 ``soft_reset`` holds the sequencer, the lanes, the grid engine, the tracker and
-the sample writer in reset for as long as it is 1. The host writes 1 and then
-0. Registers, the delay table, the frame-buffer contents and the core side of
+the sample writer in reset for as long as it is 1. The host writes
+``soft_reset`` as 1 and then as 0. A write of ``CONTROL`` sets both of its
+bits, so from release 1.1 both writes must carry the wanted ``event_ready``. Registers, the delay table, the frame-buffer contents and the core side of
 both clock-domain crossings are kept. While ``soft_reset`` is 1 every core
 clock gate is open.
 
@@ -213,6 +217,85 @@ flag  name             set when
 6     ``skipped``      a hop was skipped since the previous report
 7     ``lost``         the track was dropped at this hop
 ====  ===============  ===========================================================
+
+Event reports
+~~~~~~~~~~~~~
+
+From release 1.1 the host can ask to be woken only by reports that change a
+track. An *event report* is one whose flags include ``new``, ``jump`` or
+``lost``. In the final revision a report is an event report when the flags of
+``REPORT0`` or of ``REPORT1`` include one of them.
+
+Beside the unread flag the core keeps an *event unread* flag. It is set when
+an event report is written, whatever ``event_ready`` is, and cleared by the
+read of ``REPORT0_W0`` that latches the report. An event report written in the
+same cycle as that read sets the flag, and the latch takes the old report, as
+for the unread flag.
+
+``report_ready`` carries the unread flag while ``event_ready`` is 0 and the
+event unread flag while it is 1. The choice is made in a core register whose
+next value is taken from the next values of ``event_ready`` and of both flags,
+so that the register always equals the flag that ``event_ready`` selects. That
+register crosses into ``ring_clk`` through the synchronizer that carried the
+unread flag in release 1.0, with the same lag. With ``event_ready`` at 0,
+``report_ready`` and every register read are as in release 1.0: ``STATUS[2]``
+reads 0 while ``event_ready`` is 0.
+
+=====================================  ============================================================
+case                                   outcome
+=====================================  ============================================================
+report without an event written        The new report replaces the event report, which is lost.
+while an event report is unread        Both flags stay set, so with ``event_ready`` at 1
+                                       ``report_ready`` stays high, and the read returns the newer
+                                       report, whose flags show no event. Every report carries the
+                                       track's ``valid`` flag and point, so the host still learns
+                                       the track as it stands after the event.
+``event_ready`` set to 1 while the     ``report_ready`` falls, and rises again at the next event
+unread flag is set and the event       report.
+unread flag is clear
+``event_ready`` set to 0 while the     ``report_ready`` rises.
+unread flag is set
+``event_ready`` changed while both     ``report_ready`` stays high.
+flags are set
+read of ``REPORT0_W0`` while           Both flags are cleared, so an event that the host did not
+``event_ready`` is 0                   ask to be woken by is counted as read.
+=====================================  ============================================================
+
+A write of ``event_ready`` reaches ``report_ready`` at the latest 5 ring
+cycles and 6 ``core_clk`` cycles after the ring edge that samples bit 63 of
+the write frame. At 10 MHz that is the fifth ring edge after it.
+
+Resets and the event bits:
+
+=====================================  ============================================================
+reset                                  outcome
+=====================================  ============================================================
+chip reset (``rst_n``)                 ``event_ready``, both flags and the selecting register are
+                                       0. ``report_ready`` is low until the first report after
+                                       the reset sets the selected flag.
+ring domain in reset while the core    ``report_ready`` is low. The core keeps writing reports and
+runs (``ring_clk`` held after          setting its flags. Three ring cycles after the node's
+``rst_n``, so its synchronizer has     release ``report_ready`` shows the selected flag. Because
+not released)                          ``rst_n`` reset the core too, ``event_ready`` is 0 then and
+                                       the selected flag is the unread flag.
+core domain in reset while the ring    ``event_ready``, both flags and the selecting register are
+runs (``core_clk`` held, so its        0, and ``report_ready`` is low, until the core's
+synchronizer has not released)         synchronizer releases. Ring accesses are dropped as for any
+                                       core reset.
+soft reset                             Both flags, the report register and the latch are kept.
+                                       ``event_ready`` takes bit 1 of the two ``CONTROL`` writes
+                                       and nothing else changes it. The first detection after the soft reset
+                                       starts a track, so its report is an event report. A track
+                                       that was valid when the soft reset began is not reported
+                                       as lost.
+=====================================  ============================================================
+
+A ring access in the first ring cycle after a reset ends has the outcome that
+the Ring format section gives for any reset. After a chip reset or a reset of
+the ring domain, a frame that starts before 64 idle bits is forwarded and not
+taken. While the core domain is held in reset and in its first cycles after
+release, an access is dropped and counted in ``RING_DROPS``. After soft reset
+the register file has never been in reset, and every access is performed.
 
 Second report
 ~~~~~~~~~~~~~
@@ -317,6 +400,14 @@ delay table                  A grid read wins. A ring write waits in a holding r
 report register and latch    A new report and a read of word 0 in one cycle: the latch takes
                              the old report (both old reports in the final revision), and the
                              flag stays set for the new one.
+event unread flag            From release 1.1, as for the unread flag: an event report and a
+                             read of word 0 in one cycle leave the event unread flag set for
+                             the new report.
+soft reset and a report      A report that the sequencer writes within two ``core_clk``
+                             cycles after the write of ``soft_reset`` reaches the register
+                             file is still written with its flags, and may be an event
+                             report (``lost``, say). The ring crossing places the write only
+                             to within 2 to 3 cycles, so the order is free.
 hop settings and a grid      In the final revision ``SEPARATION``, ``SCORE_MIN`` and
 pass                         ``jump_dist`` are sampled together at ``grid_start``, and the
                              hop's assignment and both trackers use the sampled values. A
