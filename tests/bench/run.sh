@@ -17,6 +17,10 @@ elif [ -f "$design" ]; then
 else
   rtl=$(ls rtl/*.sv)
 fi
+bench=tb/arnprior_tb.sv
+if [ -f "$design" ]; then
+  bench=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+fi
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ] && [ -f "$design" ]; then
@@ -67,14 +71,14 @@ done
 binary=$build/obj/Varnprior_tb
 stale=1
 # shellcheck disable=SC2086
-if [ -x "$binary" ] && [ -z "$(find $rtl "${models[@]}" tb/arnprior_tb.sv tests/bench/run.sh -newer "$binary")" ] && [ "$(cat "$build/obj/defines" 2>/dev/null)" = "$defines" ]; then
+if [ -x "$binary" ] && [ -z "$(find $rtl "${models[@]}" $bench tests/bench/run.sh -newer "$binary")" ] && [ "$(cat "$build/obj/defines" 2>/dev/null)" = "$defines" ]; then
   stale=0
 fi
 start=$(date +%s)
 # shellcheck disable=SC2086
 if [ $stale -eq 1 ] && ! verilator --binary --timing -O3 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     -Wno-TIMESCALEMOD -Wno-ASSIGNIN $defines --top-module arnprior_tb -Mdir "$build/obj" -j 4 --build-jobs 4 \
-    --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O2" $rtl "${models[@]}" tb/arnprior_tb.sv > "$build/logs/build.log" 2>&1; then
+    --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O2" $rtl "${models[@]}" $bench > "$build/logs/build.log" 2>&1; then
   tail -n 30 "$build/logs/build.log"
   echo "0 passed, ${#runs[@]} failed"
   exit 1
