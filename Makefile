@@ -112,16 +112,24 @@ bench-signoff:
 
 test: test-model test-units test-bench
 
-ci: test-model test-units bench-signoff flow check-floorplan early route eco route-check equiv xcheck scan-sim
+# release 1.1's bench on the patched copy, as sign-off runs it; the ECO stage itself is left to make signoff
+.PHONY: bench-signoff-eco
+bench-signoff-eco: eco-sources
+	signoff run signoff/arnprior_eco.toml --only lock,design,bench -j 6 --out $(SIGNOFF_OUT)/bench_eco
 
-# Both revisions from a clean checkout to GDS, each with the whole sign-off run and the checks of our own. A
-# failing check does not stop the others; the target fails at the end if any failed.
+ci: test-model test-units bench-signoff bench-signoff-eco flow check-floorplan early route eco route-check equiv xcheck scan-sim
+
+# Release 1.0: both revisions from a clean checkout to GDS, each with the whole sign-off run and the checks of
+# our own. A failing check does not stop the others; the target fails at the end if any failed. Release 1.1,
+# which make signoff signs, is in flow/functional_eco.mk.
 DUAL_BUILD := build/dual
 OWN_CHECKS := check-floorplan route-check clock-report scan-sim equiv grid-em
 
-.PHONY: signoff signoff-base signoff-dual
+.PHONY: signoff signoff-1.0 signoff-base signoff-dual
 
-signoff: signoff-base signoff-dual
+signoff: signoff-release-1.1
+
+signoff-1.0: signoff-base signoff-dual
 
 signoff-base:
 	$(MAKE) gds routed-picture
@@ -145,3 +153,4 @@ include power.mk
 include flow/back_end.mk
 include tools/equiv.mk
 include flow/views.mk
+include flow/functional_eco.mk

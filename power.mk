@@ -28,7 +28,8 @@ $(POWER_SIM)/cells.v: $(POWER_NETLIST) $(TYPICAL_CELL_LIB) tests/power/cell_mode
 	@mkdir -p $(dir $@)
 	python3 tests/power/cell_models.py $(TYPICAL_CELL_LIB) $(POWER_NETLIST) --output $@
 
-POWER_SOURCES := $(POWER_NETLIST) $(POWER_SIM)/cells.v $(POWER_MODELS) tb/arnprior_tb.sv \
+POWER_BENCH ?= tb/arnprior_tb.sv
+POWER_SOURCES := $(POWER_NETLIST) $(POWER_SIM)/cells.v $(POWER_MODELS) $(POWER_BENCH) \
                  tests/power/power_harness.sv tests/power/power_main.cpp
 
 $(POWER_SIM)/obj/Vpower_harness: $(POWER_SOURCES)
