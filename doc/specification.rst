@@ -63,6 +63,11 @@ core ready                 ring node                       level synchronizer
 report unread flag         ``report_ready``                level synchronizer
 =========================  ==============================  ==========================
 
+From release 1.1 the last crossing starts at ``ready_flag``, a register of the
+register file that holds the unread flag or, with ``CONTROL[1]`` set, the event
+unread flag (Interface, Event reports). It takes the place of the unread flag
+at the same synchronizer, so no crossing is added.
+
 The core side of the TDM and ring crossings is reset by ``rst_n`` alone, never
 by soft reset. A crossing's edge detector keeps following the synchronized
 toggle while its logic is held in reset, so that no transfer is seen when the
@@ -489,4 +494,8 @@ run                 purpose
 ``errors``          frame-sync loss, overrun with ``tdm_bclk`` faster than
                     ``core_clk``
 ``report_race``     report reads at every offset around a new report
+``event_ready``     from release 1.1: ``event_ready`` and the event unread flag,
+                    reads around an event report, each change of ``event_ready``
+``event_resets``    from release 1.1: each reset alone with an event report
+                    unread, and an access in the first cycle after each
 ==================  ============================================================
