@@ -63,8 +63,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/functional_eco.odb $(BUILD)/stamps/finish
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/finish.py flow/fill.py
 	BUILD=$(ECO_BUILD) python3 flow/finish.py > $(ECO_BUILD)/final_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/final_gds.log; exit 1; }
 
+# the routed picture with the cells that the ECO added marked
 $(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.odb flow/picture.py
-	python3 flow/picture.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/routed_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/routed_picture.log; exit 1; }
+	sed -n '/^cells added/,/^cells removed/p' $(ECO_BUILD)/reports/functional_eco_summary.txt | awk 'NF == 2 {print $$1}' \
+	  > $(ECO_BUILD)/reports/added_cells.txt
+	python3 flow/picture.py $(ECO_BUILD)/final.def $@ $(ECO_BUILD)/reports/added_cells.txt > $(ECO_BUILD)/routed_picture.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/routed_picture.log; exit 1; }
 
 eco-layout: $(ECO_BUILD)/final.gds
 eco-picture: $(ECO_BUILD)/routed.png
@@ -81,10 +85,11 @@ ECO_INPUTS = $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v 
              $(ECO_DESIGN) $(ECO_RTL_FILES) $(ECO_SRC)/tb/arnprior_tb.sv $(FUNC_SDC) $(SHIFT_SDC) signoff/pending \
              runs/signoff.csv $(sort $(shell find scripts tests -type f -not -name '*.pyc')) Makefile $(wildcard *.mk flow/*.mk tools/*)
 
-# the own checks on an ECO layout: the release's targets, pointed at the ECO's build folder
+# The own checks on an ECO layout: the release's targets, pointed at the ECO's build folder. The floorplan check
+# reads the placed stage, which the ECO takes unchanged from the release ([frozen] placement holds it).
 ECO_CHECK_MAKE = $(MAKE) -k --no-print-directory $(addprefix -o ,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds \
                  $(ECO_BUILD)/6_detail_place.odb $(ECO_BUILD)/11_eco_signoff.odb $(ECO_NETLIST)) \
-                 BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused DESIGN=$(ECO_DESIGN) PLACED_DEF=$(ECO_BUILD)/functional_eco.def \
+                 BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused DESIGN=$(ECO_DESIGN) PLACED_DEF=$(BUILD)/placed.def \
                  ROUTE_CHECK_NAME=functional_eco SCAN_DATABASE=$(ECO_BUILD)/final.odb VERIFY=$(ECO_BUILD)/verify \
                  EQUIV=$(ECO_BUILD)/equiv POWER=$(ECO_BUILD)/power POWER_BENCH=$(ECO_SRC)/tb/arnprior_tb.sv \
                  GRID_EM_RUN=$(ECO_SIGNOFF_RUN)

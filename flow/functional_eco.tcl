@@ -485,6 +485,19 @@ proc worst_slack {} {
 # tree is judged by its slew. Timing repair on estimated wires took released paths for failing ones, so it
 # waits for the extracted layout.
 legalize_new_cells
+
+# Legalization can take a new register far from its target when no site is free nearby, so its clock leaf is
+# chosen again at its legal place. Clock nets are not repaired, and a far leaf broke the clock slew limit.
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  foreach {pin word} $pins {
+    if {[lindex $word 0] eq "clock"} {
+      set iterm [[find_inst $name] findITerm $pin]
+      $iterm disconnect
+      $iterm connect [clock_leaf [lindex $word 1] [inst_center [find_inst $name]]]
+    }
+  }
+}
 set held [hold_untouched]
 reroute_touched
 estimate_parasitics -placement

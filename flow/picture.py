@@ -35,4 +35,35 @@ while not layer.at_end():
     node.visible = info is not None and (info.layer, info.datatype) in shown
     layer.next()
 view.zoom_fit()
+
+# cells named in an optional file, one a line, are marked by a blue square of 40 um
+if len(sys.argv) > 3:
+    marked = {line.split()[0].replace("\\", "") for line in open(sys.argv[3]) if line.strip()}
+    places = {}
+    inside = False
+    for line in open(definition):
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            words = line.split()
+            name = words[1].replace("\\", "")
+            if name in marked and "(" in words:
+                at = words.index("(")
+                places[name] = (int(words[at + 1]), int(words[at + 2]))
+    missing = marked - set(places)
+    if missing:
+        sys.exit(f"cells to mark that the DEF does not place: {' '.join(sorted(missing)[:5])}")
+    scale = layout.dbu
+    half = int(20 / scale)
+    markers = []
+    for x, y in places.values():
+        marker = pya.Marker(view)
+        markers.append(marker)
+        marker.set(pya.DBox(pya.Box(x - half, y - half, x + half, y + half)) * scale)
+        marker.color = 0x0000FF
+        marker.frame_color = 0x0000FF
+        marker.line_width = 3
+
 view.save_image(picture, 1600, 1600)
