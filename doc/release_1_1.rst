@@ -48,7 +48,10 @@ runs these steps into ``build/eco`` and ``build/dual_eco``:
 #. ``flow/functional_eco.tcl`` reads the release's ``final.odb``, places each
    new cell at the middle of the released cells that it connects to, and
    connects a taken net through the copy behind the release's buffers that
-   lies nearest with room for a load. New registers become scan flip-flops
+   lies nearest with room for a load. The values of the released nets are
+   taken from the netlist of the released layout, not from the synthesized
+   one, because the release's repairs rewired some buffers under their old
+   names (run eco-1.1, first final-revision layout). New registers become scan flip-flops
    and join the ``core_clk`` chain element nearest to them, and the chain
    description is written anew. The changed endpoints move to their new cones,
    and released gates that then drive nothing are removed. New cells go to
@@ -97,13 +100,13 @@ figure                  base                                    final
 ======================  ======================================  =====================================
 ``cells_moved``         0                                       0
 ``cells_resized``       0                                       0
-``cells_added``         36: 3 + 27 from the cones, 6 buffers    56: 3 + 34 from the cones, 19
+``cells_added``         35: 3 + 27 from the cones, 5 buffers    49: 3 + 34 from the cones, 12
                                                                 buffers
 ``cells_removed``       12                                      14
 ``nets_rerouted``       at most the figure of run eco-1.1       at most the figure of run eco-1.1
 ======================  ======================================  =====================================
 
-The stage itself counts the nets whose pins changed (87 in the base, 120 in
+The stage itself counts the nets whose pins changed (87 in the base, 113 in
 the final revision). The router routes some neighbours of those nets again,
 so sign-off's ``nets_rerouted`` is larger, and its bound is that run's figure.
 
@@ -115,13 +118,15 @@ of the clock tree) and the removed gates.
 Limits of the stage
 -------------------
 
-* Legalization took ``event_unread`` about 97 um (base) and 142 um (final)
+* Legalization took a new register up to about 86 um (base) and 57 um (final)
   from its target, since the rows around the register file have no free
   site nearer. The new paths still meet timing after the repair.
-* The new registers' resets hang two buffers below an existing leaf of the
-  reset tree, so their recovery paths are two buffers longer than their
-  neighbours'. The release's reset tree, a chain of repair buffers, is left as
-  it is. Building it on purpose would change the released layout.
+* The new registers' resets hang on one buffer that repair added below an
+  existing leaf of the reset tree. Their recovery slack at the slow corner
+  is +1.22 ns (base) and +3.28 ns (final) in the stage's own report. The
+  release's reset tree, a chain of repair buffers whose worst recovery path
+  sign-off reads at about +0.33 ns, is left as it is, since building it on
+  purpose would change the released layout.
 * The ``scan_en`` and ``test_mode`` trees stay as the release repaired them.
   The new loads on them are repaired with the test controls free, and
   sign-off's electrical check judges their slew.

@@ -40,11 +40,11 @@ ECO_CELL_LIB := $(firstword $(SLOW_LIBS))
 ECO_BOX_LIBS := $(filter-out $(ECO_CELL_LIB),$(SLOW_LIBS))
 
 $(ECO_BUILD)/stamps/patch: $(ECO_NETLIST) $(NETLIST) $(BUILD)/final.odb FORCE
-	$(call stamp,$(ECO_NETLIST) $(NETLIST) $(BUILD)/final.def scripts/eco_patch.py $(SLOW_LIBS),$(TOP))
+	$(call stamp,$(ECO_NETLIST) $(NETLIST) $(BUILD)/final.v scripts/eco_patch.py $(SLOW_LIBS),$(TOP))
 
 $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/patch
 	python3 scripts/eco_patch.py --released $(NETLIST) --patched $(ECO_NETLIST) --lib $(ECO_CELL_LIB) \
-	  $(addprefix --box-lib ,$(ECO_BOX_LIBS)) --def $(BUILD)/final.def --top $(TOP) --tcl $@.new \
+	  $(addprefix --box-lib ,$(ECO_BOX_LIBS)) --layout $(BUILD)/final.v --top $(TOP) --tcl $@.new \
 	  --report $(ECO_BUILD)/patch_report.txt > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	mv $@.new $@
 

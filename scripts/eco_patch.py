@@ -359,17 +359,8 @@ def cone(flat, net, stop):
     return cells
 
 
-def read_def_components(path):
-    names = set()
-    inside = False
-    for line in open(path):
-        if line.startswith("COMPONENTS"):
-            inside = True
-        elif line.startswith("END COMPONENTS"):
-            break
-        elif inside and line.lstrip().startswith("- "):
-            names.add(line.split()[1].replace("\\", ""))
-    return names
+def is_buffer(flat, name):
+    return flat.cells[name][0].startswith("sg13g2_buf_")
 
 
 def tcl_word(text):
@@ -382,7 +373,7 @@ def main():
     parser.add_argument("--patched", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--box-lib", action="append", default=[])
-    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--layout", required=True, help="netlist of the released layout")
     parser.add_argument("--top", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -400,9 +391,11 @@ def main():
 
     released = Flat(parse_netlist(arguments.released), arguments.top, library)
     patched = Flat(parse_netlist(arguments.patched), arguments.top, library)
-    layout_cells = read_def_components(arguments.layout)
+    layout = Flat(parse_netlist(arguments.layout), arguments.top, library)
+    layout_cells = set(layout.cells)
     old_simulator = Simulator(released, functions)
     new_simulator = Simulator(patched, functions)
+    layout_simulator = Simulator(layout, functions)
 
     old_endpoints = endpoints(released)
     new_endpoints = endpoints(patched)
@@ -429,14 +422,17 @@ def main():
         if new_simulator.value(net) != old_simulator.value(old_endpoints[endpoint]):
             changed.append(endpoint)
 
-    # A net of a new cone whose values equal those of a released net, whose driver still stands in the layout,
-    # is taken from the layout instead of being copied.
+    # A net of a new cone whose values equal those of a net of the released layout is taken from the layout
+    # instead of being copied. The layout's own netlist is read for it, since the release's repairs rewired
+    # some buffers of the synthesized netlist under their old names. Of equal nets the one nearest the
+    # source, not behind a buffer, is taken.
     known = {}
-    for net, driver in released.driver.items():
-        if driver[0] in layout_cells or released.is_leaf_cell(driver[0]):
-            value = old_simulator.value(net)
-            if value not in (0, MASK):
-                known.setdefault(value, driver)
+    for net, driver in layout.driver.items():
+        value = layout_simulator.value(net)
+        if value in (0, MASK):
+            continue
+        if value not in known or (is_buffer(layout, known[value][0]) and not is_buffer(layout, driver[0])):
+            known[value] = driver
 
     # the patch: cones of changed endpoints and of new cells' inputs
     roots = [(endpoint, new_endpoints[endpoint]) for endpoint in changed]

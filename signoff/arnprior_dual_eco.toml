@@ -168,8 +168,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 56
-max = 56
+min = 49
+max = 49
 
 [[goal]]
 figure = "cells_removed"

@@ -166,8 +166,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 36
-max = 36
+min = 35
+max = 35
 
 [[goal]]
 figure = "cells_removed"
