@@ -55,3 +55,5 @@ antenna-release,own antenna check,,,,,0 markers (31 rules),,make antenna-strict 
 release-80953ba,make signoff (base half),0.121,0.00,0.051,0,0 rule markers,2.041 cells,"clean checkout of 80953ba: base SIGNOFF OPEN, 29 checks pass incl. record; only the die goal open; own checks pass; final revision half stopped before a verdict, release not declared"
 release-e25c41d,make signoff (base half),0.121,0.00,0.051,0,0 rule markers,2.041 cells,"clean checkout of e25c41d, first call of make signoff: both layouts rebuilt bit for bit; base SIGNOFF OPEN, 29 checks pass incl. record, only the die goal open; base own checks pass; the final revision's half was stopped in DRC and ran again in row release-e25c41d-dual"
 release-e25c41d-dual,make signoff-dual (final revision's half),0.063,0.00,0.057,0,0 rule markers,2.121 cells,"same checkout, second call: final revision SIGNOFF OPEN, 29 checks pass incl. record, only the die goal open; own checks pass; with the base half above, release 1.0 at e25c41d"
+eco-1.1,ECO stage (base),0.121,0.00,0.051,0,0 router violations,,"release 1.1 ECO layout of commit 10ef2c3: 35 cells added, 12 removed, 0 moved, 420 nets rerouted; frozen, equiv, rtl, gatesim, slack, electrical, clocks pass; DRC and LVS not run"
+eco-1.1-dual,ECO stage (final revision),0.063,0.00,0.057,0,0 router violations,,"release 1.1 ECO layout of commit 10ef2c3: 49 cells added, 14 removed, 0 moved, 883 nets rerouted; frozen, equiv, rtl, gatesim, slack, electrical, clocks pass; DRC and LVS not run"

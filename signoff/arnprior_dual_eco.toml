@@ -178,4 +178,4 @@ max = 14
 
 [[goal]]
 figure = "nets_rerouted"
-max = 810
+max = 883

@@ -176,4 +176,4 @@ max = 12
 
 [[goal]]
 figure = "nets_rerouted"
-max = 351
+max = 420

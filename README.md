@@ -10,16 +10,56 @@ candidates apart and tracks two talkers. The chip is one flat level in IHP
 SG13G2 at 153.6 MHz, with 20 SRAM macros and its pad ring, on a die of
 2,818 um square.
 
-![routed base layout](runs/route-2818.png)
+![release 1.1 layouts, base left and final right, the cells that the ECO added in blue](runs/eco-1.1.png)
 
 The plan is in [doc/specification.rst](doc/specification.rst), the pins,
 registers and report in [doc/interface.rst](doc/interface.rst), the floorplan in
-[doc/floorplan.rst](doc/floorplan.rst), the reviews of the plan in
+[doc/floorplan.rst](doc/floorplan.rst), release 1.1's ECO in
+[doc/release_1_1.rst](doc/release_1_1.rst), the reviews of the plan in
 [doc/design_review.rst](doc/design_review.rst) and the notes for chip
 integration in [doc/integration.rst](doc/integration.rst). The tools behind each
 step, and their versions, are in [tools/README.rst](tools/README.rst).
 
-## Targets and results
+## Release 1.1
+
+Release 1.1 adds ``CONTROL[1]`` (``event_ready``): with it set, ``report_ready``
+rises only for reports that start, move or drop a track. It is a functional
+ECO on the released layouts of both revisions. Release 1.0's RTL, testbench,
+constraints and flow are unchanged, and make still rebuilds its layouts bit for
+bit (the same ``final.def`` SHA-256 as record release-e25c41d, in run
+eco-1.1). The change is the patch ``eco/event_ready.patch``, applied to a copy
+of the sources, and the scripted stage ``flow/functional_eco.tcl`` on each
+revision's routed release database. `make signoff` signs release 1.1 and
+`make signoff-1.0` release 1.0.
+
+**Release 1.1 is not declared.** Its whole sign-off runs have not run yet. The
+runs of record eco-1.1 (commit 10ef2c3's layouts) passed every sign-off check
+that they ran on both ECO layouts, which were all but DRC, LVS and the record
+check, and the own checks listed there. DRC and LVS take about 2 to 5 hours a
+revision here and did not fit in the time of that work. They, the whole runs,
+the antenna check of the ECO GDS and the figures' record (`--record`) are
+the open work of release 1.1.
+
+| ECO target | base | final |
+|---|---|---|
+| cells moved | 0 (eco-1.1) | 0 (eco-1.1) |
+| cells resized | 0 | 0 |
+| cells added | 35: 3 registers and 27 gates of the patch's cones, 5 repair buffers | 49: 3 registers, 34 gates, 12 repair buffers |
+| cells removed | 12 released gates of the old cones | 14 |
+| nets routed again (sign-off's count) | 420 | 883 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | pass | pass |
+
+On the ECO layouts (runs arnprior_eco_check and arnprior_dual_eco_check of
+record [eco-1.1](runs/eco-1.1.rst)): setup +0.121 ns and +0.063 ns, hold
++0.051 and +0.057 ns, report latency 12,612 and 12,628 cycles, the bench 15 of
+15 and 17 of 17 items, gate-level runs 20 of 20 and 24 of 24, equivalence and
+the rtl check proved, electrical and clock rules met, and the own floorplan,
+route, clock, scan shift, equivalence and reset checks pass. CI runs the
+patched bench (`signoff run signoff/arnprior_eco.toml --only
+lock,design,bench`) and leaves the ECO stage and its sign-off to `make
+signoff`, because the stage would take CI from about 32 to about 45 minutes.
+
+## Release 1.0: targets and results
 
 Both revisions share the die, pads, macro rows, power grid and clock structure,
 and make builds each from a clean folder: the base (`TALKERS = 1`) into
@@ -76,6 +116,14 @@ the build folders (runs flow-2818, dual-2818 and antenna-release).
 
 ## What is closed and open
 
+Release 1.1 is open: its whole sign-off runs (DRC and LVS among them), the
+antenna, grid and idle-ratio checks on its layouts, its record of figures, a
+second build of the ECO stage to show that it repeats, and the released bench
+on its netlists have not run (record eco-1.1). The die goal stands open for
+its configurations as for release 1.0's.
+
+Release 1.0:
+
 Closed on both revisions (runs signoff-2818b and signoff-dual-2818-whole,
 SIGNOFF OPEN, reproduced at release 1.0 by release-e25c41d): every sign-off
 check, DRC with the recommended pad spacing Pad.dR and the mended Metal2 fill,
@@ -124,7 +172,10 @@ counts as signed off. `build/` is a link to a folder outside the checkout.
 | `make gds` | clock tree, routing, both ECO rounds and the GDS |
 | `make antenna-strict` | the drawn antennas of a build folder's GDS, with the kit's antenna deck made stricter (about an hour); `make antenna-strict-test` runs it on a bad input |
 | `make views` | hand-off views of a build folder: GDS, LEF, Liberty, netlists, SPEF, SDC |
-| `make signoff` | both revisions from a clean checkout to GDS, their whole sign-off runs and the own checks |
+| `make eco-layout` | release 1.1's ECO layout of a revision from its release layout (`TALKERS=2 BUILD=build/dual` for the final one) |
+| `make eco-checks`, `make eco-views` | the own checks and the hand-off views of an ECO layout |
+| `make signoff` | release 1.1: both ECO layouts from a clean checkout, their whole sign-off runs and own checks; a half already recorded for inputs of the same content is not run again |
+| `make signoff-1.0` | release 1.0: both revisions to GDS, their whole sign-off runs and the own checks |
 | `make ci` | the checks that continuous integration runs (`.ci/run`) |
 
 The test command of this repository is `bash .ci/run`.
