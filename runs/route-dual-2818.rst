@@ -47,10 +47,10 @@ without it overflowed as well: the demand at the exit is at the capacity, and
 the stripe's phase only decides where it spills. The power grid is the base's
 and stays as it is.
 
-Counting the nets with a pin in band A west of 2,100 um and a pin east of the
-row end on the clock-tree databases gave 433 for the base and 443 for the final
-revision, so the two differ little in what leaves band A from its own cells.
-The difference is in what enters it. The final revision's table had moved the
+The nets with a pin in band A west of 2,100 um and a pin east of the row end
+were counted on the clock-tree databases by a script that was not kept, so
+those counts are withdrawn from this record. The cause given below rests on
+the RTL and the region table alone. The final revision's table had moved the
 delay-table word registers (``u_delay_table.read_data`` and ``select_``) into
 band A beside DT0 and DT1, to relieve the grid region. Those registers hold
 ``macro_data[select_2]``, a selection among all four delay-table macros
@@ -95,5 +95,4 @@ The grid region, at 82.3%, is as full as the fullest region of the base
 carries the fix; its routed and sign-off figures are in the run records that
 follow.
 
-Not run on runs -a to -g: detailed routing, extraction, sign-off. The net counts
-come from a script over the clock-tree databases, which was not kept.
+Not run on runs -a to -g: detailed routing, extraction, sign-off.

@@ -153,8 +153,18 @@ Open (the die goal of each revision has its row in
 - `make antenna-strict` is not part of `make signoff`; it ran on both
   revisions' GDS in run antenna-release, whose layouts the release run
   rebuilt with the same DEF;
-- the net counts of run route-dual-2818 came from a script that is not kept
-  in the repository.
+- the reset of the core domain reaches its flip-flops through a chain of
+  about 26 repair buffers, not a tree built on purpose: its worst recovery
+  slack is about +0.33 ns at the slow corner in sign-off's func report.
+  Building a tree would change the released layout. Release 1.1's new
+  registers join it through one buffer below an existing leaf (recovery
+  +1.22 ns base, +3.28 ns final, in the ECO stage's own report, record
+  eco-1.1);
+- the test controls' trees are built only by the repair rounds after routing.
+  The ECO stage leaves them as released and repairs the new loads on them with
+  the test controls free; sign-off's electrical check (19 of 19, slew included)
+  passed on both ECO layouts, which is how that was checked (record eco-1.1).
+  Building them before routing would change the released layout.
 
 ## Building and testing
 
