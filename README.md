@@ -150,9 +150,10 @@ Open (the die goal of each revision has its row in
   3 h 11 min in release-e25c41d); one whole sign-off runs at a time;
 - the test controls' trees (`scan_en`, `test_mode`) are repaired only in
   the ECO rounds on the routed layout, not before routing;
-- `make antenna-strict` is not part of `make signoff`; it ran on both
+- `make antenna-strict` is not part of `make signoff-1.0`; it ran on both
   revisions' GDS in run antenna-release, whose layouts the release run
-  rebuilt with the same DEF;
+  rebuilt with the same DEF. Release 1.1's `make signoff` runs it in each
+  half's own checks, and it has not yet run on the ECO layouts;
 - the reset of the core domain reaches its flip-flops through a chain of
   about 26 repair buffers, not a tree built on purpose: its worst recovery
   slack is about +0.33 ns at the slow corner in sign-off's func report.
