@@ -95,11 +95,16 @@ flip-flops, the new chain description), equivalence (RTL to synthesized
 netlist, and that to the final netlist, both exit 0), and the four-state
 reset check on the RTL, the synthesized and the stitched netlists.
 
+The idle ratio of the base's patched netlist on the patched bench's sustained
+run (``make eco-checks ECO_CHECKS=idle-ratio``) is 9.74% of full load, as in
+release 1.0 (limit 15%).
+
 Not run
 -------
 
 DRC, LVS, the record check and whole sign-off runs of either ECO
-configuration; the drawn-antenna check, grid current density and idle ratio
-on the ECO layouts; the released bench on the ECO netlists; and a second
-build of the ECO stage to show that it repeats exactly. Those are the open
+configuration; the drawn-antenna check and grid current density on the ECO
+layouts, and the final revision's idle ratio; the released bench on the ECO
+netlists; and a second build of the ECO stage to show that it repeats
+exactly. Those are the open
 work of release 1.1 and run in ``make signoff``.
