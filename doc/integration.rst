@@ -71,8 +71,8 @@ Clocks
 ------
 
 Each clock enters through its own input pad on the south side. The clocks are
-asynchronous to each other, and the design works with ``tdm_bclk`` and
-``ring_clk`` at any rate up to that of ``core_clk``. In scan shift all three
+asynchronous to each other, and the rates at which the chip is timed and
+works are given in the Interface chapter (Pins). In scan shift all three
 run at 25 MHz.
 
 ============  =============  ============  ==========================================
@@ -105,11 +105,13 @@ Reset
 ``rst_n`` is active low and asynchronous. Each of the three clock domains has
 its own synchronizer, which asserts the domain's reset at once and releases it
 on the second rising edge of the domain's clock after ``rst_n`` rises. The
-clocks must therefore run while ``rst_n`` is released. ``test_mode`` bypasses
-the synchronizers, so ``rst_n`` acts directly in test.
+domain's logic first samples its inputs on the third edge. A domain whose
+clock is held stays in reset until two edges of its clock have arrived.
+``test_mode`` bypasses the synchronizers, so ``rst_n`` acts directly in test.
 
-While a domain is in reset its port accepts nothing: a TDM frame or a ring
-access that arrives is dropped and counted (Interface, Ring format). The core
+While a domain is in reset its port accepts nothing. A TDM frame that arrives
+is dropped without a count. A ring access that arrives while only the core is
+in reset is dropped and counted in ``RING_DROPS`` (Interface, Ring format). The core
 takes ring accesses 64 ``core_clk`` cycles after its synchronizer releases.
 While the ring domain is in reset, ``ring_out`` and ``report_ready`` are low.
 

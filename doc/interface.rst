@@ -32,8 +32,10 @@ pin                direction  clock        function
 =================  =========  ===========  ==========================================
 
 Chains 0 to 5 are clocked by ``core_clk``, chain 6 by ``tdm_bclk`` and chain
-7 by ``ring_clk``. The three clocks are asynchronous to each other. The design
-works with ``tdm_bclk`` and ``ring_clk`` at any rate up to ``core_clk``.
+7 by ``ring_clk``. The three clocks are asynchronous to each other. The chip
+is timed with ``tdm_bclk`` at 4.096 MHz and ``ring_clk`` at 10 MHz. In
+simulation the logic also works with either at any rate up to ``core_clk``.
+``tdm_bclk`` and ``ring_clk`` may stop between frames.
 
 TDM format
 ----------
@@ -56,10 +58,11 @@ A frame is complete when bit 255 has been sampled in lock. It then crosses to
 Hops
 ----
 
-A hop is 160 consecutive frames, counted from the release of reset or of soft
-reset. The hop number (16 bits, wrapping) of the hop that ends with the
-``160 * h``-th frame is ``h``. At the end of every hop the chip decides whether
-to process it:
+A hop is 160 consecutive frames, counted from the release of the core domain's
+reset or of soft reset. From release 1.1 a frame that completes before the core
+domain's release is dropped without a count. The hop number (16 bits, wrapping)
+of the hop that ends with the ``160 * h``-th frame is ``h``. At the end of
+every hop the chip decides whether to process it:
 
 * The energy of a microphone is the sum of the squares of its 160 samples in
   the hop (unsigned, 32 bits).
@@ -77,7 +80,8 @@ to process it:
 A processed hop works on the 512 most recent samples of every microphone. Frame
 positions that lie before the release of reset or soft reset are taken as
 zero. The report of a processed hop is written when its grid search and
-tracker update are complete. The latency from the ``tdm_bclk`` edge that
+tracker update are complete. With ``tdm_bclk`` at 4.096 MHz and ``ring_clk``
+at 10 MHz, the latency from the ``tdm_bclk`` edge that
 samples bit 11 of slot 7 of the hop's last frame to the rising edge of
 ``report_ready`` is at most 15,360 ``core_clk`` cycles with two lanes and
 24,576 with one.
@@ -107,6 +111,9 @@ Between frames ``ring_in`` is low. A new frame may start in the bit after bit
 * In a read frame the host sends zero data. The node replaces bits 32 to 63 on
   ``ring_out`` with the register's contents.
 
+The node has no address and acts on every frame, so any other node on the
+ring must forward frames unchanged.
+
 After a reset of the ring domain the node forwards bits but accepts no frame
 until it has seen ``ring_in`` low for 64 consecutive bits, counted from the
 release of its reset synchronizer two ``ring_clk`` edges after ``rst_n``
@@ -116,20 +123,21 @@ is released in the middle of traffic therefore never takes a data bit for a
 start bit. While the ring domain is in reset, ``ring_out`` and
 ``report_ready`` are low.
 
-A ring access that arrives while the core domain is in reset (``rst_n``
-asserted, or not yet released through its synchronizer) is dropped: a write
+A ring access that arrives while the core domain is in reset and the ring
+domain is not (the core's synchronizer not yet released) is dropped: a write
 has no effect, a read returns zero, and the ring node's ``RING_DROPS`` count
 increments. The core takes no access until 64 ``core_clk`` cycles after its
 synchronizer releases, and the node learns of the core's state two or three
 ``ring_clk`` cycles late, so accesses in that time are dropped in the same way.
-The node answers reads of ``RING_DROPS`` and of addresses from 0x18 up by
-itself, so these are never dropped.
+The node handles every access to ``RING_DROPS`` and to addresses from 0x18 up
+by itself, so these are never dropped or counted.
 
 Registers
 ---------
 
 Registers are 32 bits wide. Writes to read-only or reserved addresses are
-ignored, and reads of reserved addresses return zero. The reset values hold
+ignored, and reads of reserved addresses return zero. Bits outside the listed
+fields are ignored on writes and read as zero. The reset values hold
 after ``rst_n``. Soft reset changes no register except as stated.
 
 =======  ====================  ======  ============  ================================================
@@ -145,8 +153,11 @@ address  name                  access  reset         contents
 0x05     ``DT_ADDR``           RW      0             [9:0] delay-table point of the next load
 0x06     ``DT_DATA_LO``        RW      0             delays of microphones 0 to 3, microphone m in [8m+7:8m]
 0x07     ``DT_DATA_HI``        RW      0             delays of microphones 4 to 7, microphone 4+m in [8m+7:8m];
-                                                     a write stores the point and increments ``DT_ADDR``
-0x08     ``STATUS``            RO      0             [0] a hop is in flight, [1] a report is unread,
+                                                     a write stores the point and increments ``DT_ADDR``,
+                                                     which wraps from 1023 to 0
+0x08     ``STATUS``            RO      0             [0] a hop is in flight (from its end until its
+                                                     report is written, gated hops included),
+                                                     [1] a report is unread,
                                                      [2] ``event_unread`` while ``event_ready`` is 1
                                                      (from release 1.1)
 0x09     ``OVERRUN_COUNT``     RO      0             [15:0] skipped hops, saturating
@@ -395,8 +406,8 @@ GCC write queue              Each lane queues its lag writes in four entries. Th
                              full when a lag arrives; an overflow is an assertion failure.
 delay table                  A grid read wins. A ring write waits in a holding register and is
                              written whole, all 64 bits, in the next cycle without a grid
-                             read on that macro. A second ring write cannot arrive within
-                             128 ring cycles.
+                             read on that macro. A second ring write arrives at least
+                             64 ring cycles after the first.
 report register and latch    A new report and a read of word 0 in one cycle: the latch takes
                              the old report (both old reports in the final revision), and the
                              flag stays set for the new one.

@@ -133,7 +133,7 @@ All shifts of signed values are arithmetic (towards minus infinity), and
   and 32, 16 and 8, 4 and 2, then 1. Every butterfly halves its outputs. The
   second butterfly of a pair multiplies the lower quarter of the difference
   half by ``-j`` (negation saturated). After each pair, position
-  ``n3 + quarter (k1 + 2 k2)`` is multiplied by ``W^(step n3 (k1 + 2 k2))``
+  ``n3 + (size/2) k1 + quarter k2`` is multiplied by ``W^(step n3 (k1 + 2 k2))``
   with ``step = 512 / size``, as ``saturate((a c - b s) >> 15)`` and
   ``saturate((a s + b c) >> 15)``, for every position including ``m = 0``.
   Output position ``p`` holds bin ``bitrev9(p)``.
