@@ -60,7 +60,7 @@ set_max_delay 40.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # clock crossings
-# TDM frames and the Gray sync-error count cross as held data behind synchronizers; the bound of one core period keeps every bit settled before the synchronized toggle can select it, at any bit clock up to the core rate.
+# TDM frames and the Gray sync-error count cross as held data behind synchronizers; the bound of one core period keeps every bit settled before the synchronized toggle can select it, with tdm_bclk at its rated 4.096 MHz.
 set_max_delay 6.5 -ignore_clock_latency -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
 # the synchronizers, not the clock relation, order these transfers, so there is no hold relation between the clocks.
 set_false_path -hold -from [get_clocks tdm_bclk] -to [get_clocks core_clk]
@@ -70,7 +70,7 @@ set_max_delay 6.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 # ordered by the toggle synchronizer, not by the clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# read data, the core-ready level and the unread flag cross to the ring node as held data or through bit synchronizers; the ring clock may run at the core rate, so the bound is one core period.
+# read data, the core-ready level and the unread flag cross to the ring node as held data or through bit synchronizers; the bound is one core period, as for the crossings into the core, with ring_clk at its rated 10 MHz.
 set_max_delay 6.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # ordered by the toggle and level synchronizers, not by the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
