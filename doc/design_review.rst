@@ -6,8 +6,9 @@ through it. Each row gives the failing case, its severity, the fix that the
 plan now carries (or why there is none) and the test or run that covers it.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S4 from a
 second one, rows D1 to D12 from the review of the final revision's plan, and
-rows S5 to S19 from the review of the scan segments, and rows E1 to E5 from
-the review of release 1.1's event-driven ``report_ready``. Whether a test has
+rows S5 to S19 from the review of the scan segments, rows E1 to E5 from
+the review of release 1.1's event-driven ``report_ready``, and row F1 from a
+fault found in release 1.0 after its release. Whether a test has
 passed is recorded in the testbench and run records, not here.
 
 First review
@@ -482,3 +483,30 @@ only, before its RTL was written.
        accesses are dropped until the core's synchronizer releases.
      - bench run ``event_resets`` (``core_clk`` held)
 
+Fault found after release 1.0
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With ``core_clk`` held after ``rst_n`` rises, an odd number of TDM
+       frames completed before the core's release left the frame toggle
+       changed. The sample writer's edge detector, cleared by the core reset,
+       took it as a new frame on the third core edge, so hop 1 held a frame
+       from the reset and every hop boundary was one frame early. The
+       specification's rule that an edge detector follows its toggle through
+       reset held for soft reset only.
+     - major
+     - Release 1.1: a two-bit settle count masks the detector until the third
+       ``core_clk`` edge after the core's release. Every other crossing was
+       checked: the ring request crossing already waits 64 cycles, and the
+       others are levels or answers.
+     - bench run ``event_resets`` (frames in a held core reset, and a sweep
+       of the last frame's end around the release)

@@ -292,7 +292,7 @@ not released)                          ``rst_n`` reset the core too, ``event_rea
 core domain in reset while the ring    ``event_ready``, both flags and the selecting register are
 runs (``core_clk`` held, so its        0, and ``report_ready`` is low, until the core's
 synchronizer has not released)         synchronizer releases. Ring accesses are dropped as for any
-                                       core reset.
+                                       core reset, and TDM frames without a count.
 soft reset                             Both flags, the report register and the latch are kept.
                                        ``event_ready`` takes bit 1 of the two ``CONTROL`` writes
                                        and nothing else changes it. The first detection after the soft reset

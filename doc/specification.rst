@@ -69,9 +69,13 @@ unread flag (Interface, Event reports). It takes the place of the unread flag
 at the same synchronizer, so no crossing is added.
 
 The core side of the TDM and ring crossings is reset by ``rst_n`` alone, never
-by soft reset. A crossing's edge detector keeps following the synchronized
-toggle while its logic is held in reset, so that no transfer is seen when the
-reset ends.
+by soft reset. Through a soft reset each edge detector keeps following the
+synchronized toggle, so no transfer is seen when the soft reset ends. After
+the core domain's own reset, which may end long after the other domains' when
+``core_clk`` is held, each edge detector follows the synchronized toggle
+without acting on it until the synchronizer's first sample has passed: 64
+cycles for ring requests, and from release 1.1 three cycles for TDM frames. A
+toggle left from the reset is therefore never taken.
 
 Clock gating
 ------------

@@ -2,7 +2,8 @@
 # applied to a copy, which the ECO's synthesis, bench and checks read. The ECO stage works on the release's
 # routed database of each revision and writes its own build folder.
 
-ECO_PATCH := eco/event_ready.patch
+# the patches in the order they apply: event-driven report_ready, then the frame guard after a core reset
+ECO_PATCHES := eco/event_ready.patch eco/frame_guard.patch
 ECO_SRC := build/eco_src
 ECO_BUILD ?= $(if $(filter 2,$(TALKERS)),build/dual_eco,build/eco)
 ECO_CONFIG := $(if $(filter 2,$(TALKERS)),signoff/arnprior_dual_eco.toml,signoff/arnprior_eco.toml)
@@ -14,13 +15,13 @@ RELEASE_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/arnprior_tb.sv
 .PHONY: eco-sources eco-synth eco-layout eco-layouts eco-picture
 
 $(ECO_SRC)/stamp: FORCE
-	$(call stamp,$(RELEASE_SOURCES) $(ECO_PATCH),$(RELEASE_SOURCES))
+	$(call stamp,$(RELEASE_SOURCES) $(ECO_PATCHES),$(RELEASE_SOURCES))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/stamp
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 eco-sources: $(ECO_SRC)/applied
@@ -99,17 +100,22 @@ ECO_CHECK_MAKE = $(MAKE) -k --no-print-directory $(addprefix -o ,$(ECO_BUILD)/fi
 eco-checks: $(ECO_BUILD)/final.gds
 	$(ECO_CHECK_MAKE) $(ECO_CHECKS)
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, so the record is keyed by the inputs
+# as they stand after the run.
+SIGNOFF_RECORD ?=
+
 signoff-eco: eco-layout eco-picture
 	@hash=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
 	if [ -f $(ECO_RECORD) ] && [ "$$(head -n 1 $(ECO_RECORD))" = "inputs $$hash" ]; then \
 	  echo "$(ECO_CONFIG): recorded for these inputs"; cat $(ECO_RECORD); \
 	else \
 	  rm -f $(ECO_RECORD); \
-	  signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_RUN) > $(ECO_BUILD)/signoff_run.log 2>&1; \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_RUN) > $(ECO_BUILD)/signoff_run.log 2>&1; \
 	  echo "signoff $$?" > $(ECO_RECORD).new; \
 	  $(ECO_CHECK_MAKE) $(ECO_CHECKS) > $(ECO_BUILD)/checks_run.log 2>&1; echo "checks $$?" >> $(ECO_RECORD).new; \
 	  grep -h '^SIGNOFF ' $(ECO_BUILD)/signoff_run.log >> $(ECO_RECORD).new; \
 	  grep -h ': pass\|FAIL\|^pass \|^open ' $(ECO_BUILD)/checks_run.log >> $(ECO_RECORD).new; \
+	  hash=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
 	  { echo "inputs $$hash"; cat $(ECO_RECORD).new; } > $(ECO_RECORD); rm -f $(ECO_RECORD).new; cat $(ECO_RECORD); \
 	fi; \
 	! grep -q '^\(signoff\|checks\) [1-9]' $(ECO_RECORD)
