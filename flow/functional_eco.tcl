@@ -85,7 +85,11 @@ proc buffered_copies {net} {
 
 # The copy of a signal whose loads lie nearest a place, among copies with room for one more load under the
 # library's fanout limit of 8; the nearest of all if none has room.
+# A copy with room for a load is taken only near the place: the nearest leaf with room for a new register in
+# the final revision lay 500 um away, and its clock slew rose to 421 ps.
 proc nearest_copy {copies place} {
+  global dbu
+  set room_reach [expr {60 * $dbu}]
   set best NULL
   set best_distance 0
   foreach pass {room any} {
@@ -99,6 +103,7 @@ proc nearest_copy {copies place} {
       }
       foreach point $points {
         set d [distance $point $place]
+        if {$pass eq "room" && $d > $room_reach} continue
         if {$best eq "NULL" || $d < $best_distance} {
           set best $net
           set best_distance $d
@@ -136,6 +141,7 @@ foreach entry $eco_cells {
   foreach {pin word} $pins {
     switch [lindex $word 0] {
       old -
+      source -
       clock {
         dict lappend links $name [inst_center [find_inst [lindex $word 1]]]
       }
@@ -222,11 +228,23 @@ proc signal_net {word place} {
       }
       return [nearest_copy [buffered_copies [$iterm getNet]] $place]
     }
+    source {
+      # a net whose loads the patch moves is taken at its driver, never at a buffered copy behind the move
+      set iterm [[find_inst [lindex $word 1]] findITerm [lindex $word 2]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "[lindex $word 1]/[lindex $word 2] drives no net in the released layout"
+      }
+      return [$iterm getNet]
+    }
   }
   error "a patch net of the form $word is not taken here"
 }
 
 # A new register's clock: the nearest leaf of the tree that clocks a named register, with room for one more sink.
+# The clock nets keep the limits' fanout of 8.
+set max_clock_fanout 8
+# A net that feeds clock gates is a trunk, not a leaf (final revision, first try: a new register on the net
+# below the root buffer saw its clock 1.5 ns early and failed recovery by 0.23 ns).
 proc clock_root {net} {
   while 1 {
     set driver [net_driver $net]
@@ -237,18 +255,64 @@ proc clock_root {net} {
   }
 }
 
-proc clock_leaf {like place} {
+proc clock_leaf {like place {grow 0}} {
+  global block dbu
   set root [clock_root [[[find_inst $like] findITerm CLK] getNet]]
   set leaves {}
   foreach net [buffered_copies $root] {
     foreach iterm [net_loads $net] {
-      if {[[$iterm getInst] isCore] && [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getInst] isCore] && [$master isSequential] && ![string match *lgcp* [$master getName]]} {
         lappend leaves $net
         break
       }
     }
   }
-  return [nearest_copy $leaves $place]
+  if {!$grow} {
+    return [nearest_copy $leaves $place]
+  }
+
+  # At the legal place a leaf must have room within reach of its buffer. Else a leaf buffer of the same kind
+  # is added on the nearest net above the leaves that has room, since the leaves nearby are full and the
+  # nearest one with room can lie hundreds of microns away.
+  set reach [expr {60 * $dbu}]
+  set best NULL
+  set parent NULL
+  set parent_distance 0
+  foreach net $leaves {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set d [distance [inst_center [$driver getInst]] $place]
+    if {[llength [net_loads $net]] < $::max_clock_fanout && $d <= $reach && ($best eq "NULL" || $d < $best_distance)} {
+      set best $net
+      set best_distance $d
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set above [$input getNet]
+      if {[llength [net_loads $above]] < $::max_clock_fanout && ($parent eq "NULL" || $d < $parent_distance)} {
+        set parent $above
+        set parent_distance $d
+        set kind [[[$driver getInst] getMaster] getName]
+      }
+    }
+  }
+  if {$best ne "NULL"} {
+    return $best
+  }
+  if {$parent eq "NULL"} {
+    error "no clock net with room near [lindex $place 0] [lindex $place 1]"
+  }
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_clock_leaf_*]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $kind] eco_clock_leaf_$index]
+  $buffer setLocation [lindex $place 0] [lindex $place 1]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block eco_clock_net_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $leaf
+  puts "clock: eco_clock_leaf_$index ($kind) below [$parent getName]"
+  return $leaf
 }
 
 foreach entry $eco_cells {
@@ -274,13 +338,14 @@ foreach entry $eco_reconnect {
   $iterm disconnect
   $iterm connect [signal_net $word [inst_center [find_inst $endpoint]]]
   if {$old ne "NULL"} {
-    lappend released_nets $old
+    lappend released_nets [$old getName]
   }
 }
 set removed_cells {}
 while {[llength $released_nets] > 0} {
-  set net [lindex $released_nets 0]
+  set net [$block findNet [lindex $released_nets 0]]
   set released_nets [lrange $released_nets 1 end]
+  if {$net eq "NULL"} continue
   if {[llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0} continue
   set driver [net_driver $net]
   if {$driver ne "NULL"} {
@@ -289,7 +354,7 @@ while {[llength $released_nets] > 0} {
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
+        lappend inputs [[$iterm getNet] getName]
       }
     }
     lappend removed_cells [$inst getName]
@@ -414,6 +479,7 @@ proc reroute_touched {} {
 }
 
 # Repair reaches only the touched nets: every other net and every released cell is held as it stands.
+# Released cells are also made firm, because buffering for fanout shifted a released neighbour by a site.
 proc hold_untouched {} {
   global block before
   set touched [touched_nets]
@@ -428,6 +494,10 @@ proc hold_untouched {} {
     if {[dict exists $before [$inst getName]]} {
       $inst setDoNotTouch 1
       lappend held $inst
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held [list firm $inst]
+      }
     }
   }
   return $held
@@ -435,7 +505,11 @@ proc hold_untouched {} {
 
 proc release_held {held} {
   foreach object $held {
-    $object setDoNotTouch 0
+    if {[lindex $object 0] eq "firm"} {
+      [lindex $object 1] setPlacementStatus PLACED
+    } else {
+      $object setDoNotTouch 0
+    }
   }
 }
 
@@ -494,7 +568,7 @@ foreach entry $eco_cells {
     if {[lindex $word 0] eq "clock"} {
       set iterm [[find_inst $name] findITerm $pin]
       $iterm disconnect
-      $iterm connect [clock_leaf [lindex $word 1] [inst_center [find_inst $name]]]
+      $iterm connect [clock_leaf [lindex $word 1] [inst_center [find_inst $name]] 1]
     }
   }
 }

@@ -286,10 +286,12 @@ def read_box_outputs(paths):
 
 
 class Simulator:
-    def __init__(self, flat, functions):
+    def __init__(self, flat, functions, base=None, cone=None):
         self.flat = flat
         self.functions = functions
         self.values = {}
+        self.base = base
+        self.cone = cone
 
     def leaf_value(self, driver):
         digest = hashlib.sha256(f"{driver[0]}/{driver[1]}".encode()).digest()
@@ -300,6 +302,10 @@ class Simulator:
         while stack:
             current = stack[-1]
             if current in self.values:
+                stack.pop()
+                continue
+            if self.base is not None and current not in self.cone:
+                self.values[current] = self.base.value(current)
                 stack.pop()
                 continue
             if current[0] == "const":
@@ -357,6 +363,31 @@ def cone(flat, net, stop):
             if not flat.is_output(driver[0], pin):
                 stack.append(flat.find(key))
     return cells
+
+
+def fan_out(flat, net, limit):
+    """Nets that a net reaches through combinational cells, and the register and macro inputs at their ends."""
+    nets = [net]
+    seen = {net}
+    reached = set()
+    index = 0
+    while index < len(nets):
+        for name, pin in flat.nets[nets[index]]:
+            if flat.is_output(name, pin):
+                continue
+            if flat.is_leaf_cell(name):
+                reached.add((name, pin))
+                continue
+            for out_pin, key in flat.cells[name][1].items():
+                if flat.is_output(name, out_pin):
+                    out = flat.find(key)
+                    if out not in seen:
+                        seen.add(out)
+                        nets.append(out)
+        index += 1
+        if len(nets) > limit:
+            return None, None
+    return seen, reached
 
 
 def is_buffer(flat, name):
@@ -422,20 +453,202 @@ def main():
         if new_simulator.value(net) != old_simulator.value(old_endpoints[endpoint]):
             changed.append(endpoint)
 
-    # A net of a new cone whose values equal those of a net of the released layout is taken from the layout
-    # instead of being copied. The layout's own netlist is read for it, since the release's repairs rewired
-    # some buffers of the synthesized netlist under their old names. Of equal nets the one nearest the
-    # source, not behind a buffer, is taken.
+    # Rectification: where the loads of a net of the released layout can move to a net of the patched netlist
+    # so that changed endpoints become right and every other endpoint stays as it was, the loads move, and a
+    # changed select net does not copy every gate that it drives. The moves are found in two passes: first
+    # single nets that mend most endpoints, tried on random values, then the cones of the endpoints left,
+    # walked together in both netlists down to where their structure parts.
+    layout_endpoints = endpoints(layout)
+    changed_set = {endpoint for endpoint in changed if endpoint in layout_endpoints}
+    layout_values = {layout_simulator.value(net) for net in layout.driver}
+    spread = {}
+
+    def reach_of(net):
+        if net not in spread:
+            spread[net] = fan_out(layout, net, 20000)
+        return spread[net]
+
+    def copied_gates(net):
+        gates = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current[0] == "const":
+                continue
+            seen.add(current)
+            driver = patched.driver.get(current)
+            if driver is None or patched.is_leaf_cell(driver[0]) or new_simulator.value(current) in layout_values:
+                continue
+            gates.add(driver[0])
+            for pin, key in patched.cells[driver[0]][1].items():
+                if not patched.is_output(driver[0], pin):
+                    stack.append(patched.find(key))
+        return len(gates)
+
+    def try_moves(moves):
+        cone_nets = set()
+        reach = {}
+        for old in moves:
+            nets, ends = reach_of(old)
+            if nets is None:
+                nets, ends = set(), {("too wide", old[1])}
+            reach[old] = ends
+            cone_nets |= nets
+        after = Simulator(layout, functions, layout_simulator, cone_nets)
+        for old, new in moves.items():
+            after.values[old] = new_simulator.value(new)
+        wrong = set()
+        mended = set()
+        for endpoint in sorted(set().union(*reach.values())):
+            if endpoint not in layout_endpoints:
+                wrong.add(endpoint)
+                continue
+            value = after.value(layout_endpoints[endpoint])
+            if endpoint in changed_set:
+                if value == new_simulator.value(new_endpoints[endpoint]):
+                    mended.add(endpoint)
+            elif value != layout_simulator.value(layout_endpoints[endpoint]):
+                wrong.add(endpoint)
+        return after, reach, wrong, mended
+
+    def cone_nets_of(flat, net):
+        nets = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in nets or current[0] == "const":
+                continue
+            nets.add(current)
+            driver = flat.driver.get(current)
+            if driver is None or flat.is_leaf_cell(driver[0]):
+                continue
+            for pin, key in flat.cells[driver[0]][1].items():
+                if not flat.is_output(driver[0], pin):
+                    stack.append(flat.find(key))
+        return nets
+
+    moves = {}
+    after, reach, wrong, mended_endpoints = try_moves(moves)
+    while True:
+        remaining = changed_set - mended_endpoints
+        counts = defaultdict(int)
+        for endpoint in remaining:
+            for net in cone_nets_of(layout, layout_endpoints[endpoint]):
+                counts[net] += 1
+        options = set()
+        for endpoint in remaining:
+            options |= cone_nets_of(patched, new_endpoints[endpoint])
+        options = sorted(options, key=lambda net: (copied_gates(net), net[1]))
+        best = None
+        for net, count in sorted(counts.items(), key=lambda item: (-item[1], item[0][1])):
+            if count < 2 or (best is not None and count <= best[0]):
+                break
+            if net in moves or net not in layout.driver:
+                continue
+            nets, ends = reach_of(net)
+            if nets is None or not ends & remaining:
+                continue
+            probe = sorted(ends & remaining)[0]
+            old_value = after.value(net)
+            for option in options:
+                value = new_simulator.value(option)
+                if value == old_value:
+                    continue
+                quick = Simulator(layout, functions, after, nets)
+                for old, new in moves.items():
+                    if old in nets:
+                        quick.values[old] = new_simulator.value(new)
+                quick.values[net] = value
+                if quick.value(layout_endpoints[probe]) != new_simulator.value(new_endpoints[probe]):
+                    continue
+                trial = try_moves({**moves, net: option})
+                if trial[2]:
+                    continue
+                gain = len(trial[3] - mended_endpoints)
+                if gain >= 2 and (best is None or gain > best[0]):
+                    best = (gain, net, option, trial)
+                break
+        if best is None:
+            break
+        moves[best[1]] = best[2]
+        after, reach, wrong, mended_endpoints = best[3]
+
+    def through_buffers(flat, net):
+        while True:
+            driver = flat.driver.get(net)
+            if driver is None or flat.is_leaf_cell(driver[0]) or not is_buffer(flat, driver[0]):
+                return net
+            net = flat.find(flat.cells[driver[0]][1]["A"])
+
+    def function_of(flat, driver):
+        return re.sub(r"_\d+$", "", flat.cells[driver[0]][0]), driver[1]
+
+    walked_moves = {}
+    clashes = set()
+    for endpoint in sorted(changed_set - mended_endpoints):
+        stack = [(layout_endpoints[endpoint], new_endpoints[endpoint])]
+        walked = set()
+        while stack:
+            pair = stack.pop()
+            if pair in walked:
+                continue
+            walked.add(pair)
+            old, new = pair
+            if after.value(old) == new_simulator.value(new):
+                continue
+            old, new = through_buffers(layout, old), through_buffers(patched, new)
+            old_driver, new_driver = layout.driver.get(old), patched.driver.get(new)
+            if old_driver and new_driver and not layout.is_leaf_cell(old_driver[0]) \
+                    and not patched.is_leaf_cell(new_driver[0]) \
+                    and function_of(layout, old_driver) == function_of(patched, new_driver):
+                old_pins, new_pins = layout.cells[old_driver[0]][1], patched.cells[new_driver[0]][1]
+                for pin in sorted(new_pins):
+                    if not patched.is_output(new_driver[0], pin):
+                        stack.append((layout.find(old_pins[pin]), patched.find(new_pins[pin])))
+            elif old_driver is not None and old not in moves:
+                if walked_moves.get(old, new) != new:
+                    clashes.add(old)
+                walked_moves[old] = new
+    moves.update({old: new for old, new in walked_moves.items() if old not in clashes})
+
+    # The moves are tried together. A move whose loads reach an endpoint that should not change is dropped,
+    # and the rest are tried again. Then a move that the others make needless is dropped, fewest loads first.
+    while True:
+        after, reach, wrong, mended_endpoints = try_moves(moves)
+        if not wrong:
+            break
+        moves = {old: new for old, new in moves.items() if not reach[old] & wrong}
+    for old in sorted(moves, key=lambda net: (len(layout.nets[net]), net[1])):
+        fewer = {other: new for other, new in moves.items() if other != old}
+        trial = try_moves(fewer)
+        if not trial[2] and trial[3] >= mended_endpoints:
+            moves = fewer
+            after, reach, wrong, mended_endpoints = trial
+    moved_nets = set(moves)
+
+    # A net of a new cone whose values equal those of a net of the layout is taken from the layout instead of
+    # being copied. The layout's own netlist is read for it, since the release's repairs rewired some buffers
+    # of the synthesized netlist under their old names. Of equal nets the one nearest the source, not behind a
+    # buffer, is taken. Nets behind a moved net are never taken, since a new cone fed from behind the loads
+    # that it drives closes a loop (base, first try: a loop of three released gates in the sample writer).
+    behind = set()
+    for old in moves:
+        behind |= reach_of(old)[0] - {old}
     known = {}
     for net, driver in layout.driver.items():
-        value = layout_simulator.value(net)
+        if net in behind:
+            continue
+        value = layout_simulator.value(net) if net in moves else after.value(net)
         if value in (0, MASK):
             continue
         if value not in known or (is_buffer(layout, known[value][0]) and not is_buffer(layout, driver[0])):
             known[value] = driver
 
     # the patch: cones of changed endpoints and of new cells' inputs
-    roots = [(endpoint, new_endpoints[endpoint]) for endpoint in changed]
+    roots = [(endpoint, new_endpoints[endpoint]) for endpoint in changed if endpoint not in mended_endpoints]
+    for old, new in sorted(moves.items()):
+        roots.append((("moved", old[1]), new))
     for name in added_cells:
         master, pins = patched.cells[name]
         for pin, key in pins.items():
@@ -503,6 +716,8 @@ def main():
             return f"const {net[1]}"
         if net in reused:
             name, pin = reused[net]
+            if layout.find(layout.cells[name][1][pin]) in moved_nets:
+                return f"source {tcl_word(name)} {pin}"
             return f"old {tcl_word(name)} {pin}"
         driver = patched.driver.get(net)
         if driver and driver[0] in new_names:
@@ -538,7 +753,12 @@ def main():
     lines.append("}")
     lines.append("set eco_reconnect {")
     for endpoint in changed:
-        lines.append(f"  {{{tcl_word(endpoint[0])} {endpoint[1]} {{{net_word(new_endpoints[endpoint])}}}}}")
+        if endpoint not in mended_endpoints:
+            lines.append(f"  {{{tcl_word(endpoint[0])} {endpoint[1]} {{{net_word(new_endpoints[endpoint])}}}}}")
+    for old, new in sorted(moves.items()):
+        for name, pin in sorted(layout.nets[old]):
+            if not layout.is_output(name, pin):
+                lines.append(f"  {{{tcl_word(name)} {pin} {{{net_word(new)}}}}}")
     lines.append("}")
     lines.append("set eco_registers {" + " ".join(tcl_word(name) for name in added_cells) + "}")
     with open(arguments.tcl, "w") as handle:
@@ -552,6 +772,12 @@ def main():
         report.write(f"endpoints changed: {len(changed)}\n")
         for endpoint in changed:
             report.write(f"  {endpoint[0]}/{endpoint[1]}\n")
+        report.write(f"endpoints mended by moving loads: {len(mended_endpoints)}\n")
+        report.write(f"nets whose loads move: {len(moves)}\n")
+        for old, new in sorted(moves.items()):
+            driver = layout.driver[old]
+            loads = sum(1 for name, pin in layout.nets[old] if not layout.is_output(name, pin))
+            report.write(f"  {driver[0]}/{driver[1]}, {loads} loads, to {new[1]}\n")
         report.write(f"registers added: {len(added_cells)}\n")
         for name in added_cells:
             report.write(f"  {name} {patched.cells[name][0]}\n")
