@@ -287,8 +287,10 @@ Release 1.1
 
 Release 1.1 adds ``CONTROL[1]`` (``event_ready``) and ``STATUS[2]`` (the event
 unread flag), with which ``report_ready`` rises only for reports that change a
-track (Interface, Event reports). It changes no pin, pad, memory, clock, mode
-or port budget, and the die, placement of every released cell, power grid and
+track (Interface, Event reports). It also drops a TDM frame that completes
+while the core domain is held in reset, which release 1.0 could take as the
+first frame of hop 1 (Interface, Hops). It changes no pin, pad, memory, clock,
+mode or port budget, and the die, placement of every released cell, power grid and
 clock tree stay as released (Release 1.1 chapter). With ``CONTROL[1]`` at 0 the
 chip behaves at its pins as release 1.0. A host driver that pulses
 ``soft_reset`` must write ``event_ready`` with it in both writes.
@@ -297,9 +299,8 @@ The ECO layouts are built into ``build/eco`` (base) and ``build/dual_eco``
 (final) by ``make eco-layout``, and their hand-off views by ``make eco-views``
 (``TALKERS=2 BUILD=build/dual`` for the final revision), into ``views/`` of
 those folders, with the same twelve files as release 1.0's. The scan chains of
-the ECO layouts are three flip-flops longer on one ``core_clk`` chain (chain 4
-in the base, chain 5 in the final revision), and their order is in
-``scan_chains.txt`` of the ECO build folder.
+the ECO layouts hold five more flip-flops on ``core_clk`` chains, and their
+order is in ``scan_chains.txt`` of the ECO build folder.
 
 Open items
 ----------

@@ -26,12 +26,23 @@ $(ECO_SRC)/applied: $(ECO_SRC)/stamp
 
 eco-sources: $(ECO_SRC)/applied
 
-# synthesis of the patched sources with the release's settings
+# Synthesis of the patched sources with the release's settings. Synthesis maps even the unchanged units a
+# little differently when any source changes, and the proof of the layout against such a netlist left 14
+# registers of a lane undecided, so the ECO's netlist takes the changed units from this synthesis and every
+# other unit from the release's.
+ECO_FULL_SYNTH := $(ECO_BUILD)/synth_patched
+
 $(ECO_BUILD)/stamps/synth: $(ECO_SRC)/applied FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(ECO_RTL_FILES) $(SYNTH_UNITS) $(SYNTH_EFFORT) $(THREADS) $(TALKERS))
 
-$(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
-	$(call run_synthesis,$(TOP),$(ECO_RTL_FILES),$(FUNC_SDC),$(ECO_BUILD)/synth,$(SYNTH_UNITS))
+$(ECO_FULL_SYNTH)/$(TOP).v: $(ECO_BUILD)/stamps/synth
+	$(call run_synthesis,$(TOP),$(ECO_RTL_FILES),$(FUNC_SDC),$(ECO_FULL_SYNTH),$(SYNTH_UNITS))
+
+$(ECO_NETLIST): $(ECO_FULL_SYNTH)/$(TOP).v $(NETLIST) scripts/eco_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_netlist.py --released $(NETLIST) --patched $< --sources rtl --patched-sources $(ECO_SRC)/rtl \
+	  --out $@.new > $(dir $@)/merge.log 2>&1 || { cat $(dir $@)/merge.log; exit 1; }
+	mv $@.new $@
 
 eco-synth: $(ECO_NETLIST)
 
@@ -92,7 +103,8 @@ ECO_CHECK_MAKE = $(MAKE) -k --no-print-directory $(addprefix -o ,$(ECO_BUILD)/fi
                  $(ECO_BUILD)/6_detail_place.odb $(ECO_BUILD)/11_eco_signoff.odb $(ECO_NETLIST)) \
                  BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused DESIGN=$(ECO_DESIGN) PLACED_DEF=$(BUILD)/placed.def \
                  ROUTE_CHECK_NAME=functional_eco SCAN_DATABASE=$(ECO_BUILD)/final.odb VERIFY=$(ECO_BUILD)/verify \
-                 EQUIV=$(ECO_BUILD)/equiv POWER=$(ECO_BUILD)/power POWER_BENCH=$(ECO_SRC)/tb/arnprior_tb.sv \
+                 EQUIV=$(ECO_BUILD)/equiv EQUIV_SYNTH_NETLIST=$(ECO_FULL_SYNTH)/$(TOP).v EQUIV_HINTS=$(ECO_FULL_SYNTH)/stages \
+                 POWER=$(ECO_BUILD)/power POWER_BENCH=$(ECO_SRC)/tb/arnprior_tb.sv \
                  GRID_EM_RUN=$(ECO_SIGNOFF_RUN)
 
 .PHONY: eco-checks signoff-eco signoff-release-1.1

@@ -19,6 +19,12 @@ except = [
   "u_core/u_register_file/event_ready$_DFF_PN0_",
   "u_core/u_register_file/event_unread$_DFF_PN0_",
   "u_core/u_register_file/ready_flag$_DFF_PN0_",
+  "u_core/u_sample_writer/settle_count[0]$_DFFE_PN0P_",
+  "u_core/u_sample_writer/settle_count[1]$_DFFE_PN0P_",
+  "eco_clock_leaf_0",
+  "eco_clock_leaf_1",
+  "eco_clock_leaf_2",
+  "eco_clock_leaf_3",
   "u_core/u_register_file/_2626_",
   "u_core/u_register_file/_2806_",
   "u_core/u_register_file/_2807_",
@@ -34,7 +40,7 @@ except = [
   "u_core/u_register_file/_2823_",
   "u_core/u_register_file/_2824_",
 ]
-reason = "the three new event registers are new sinks of the core_clk tree, and the released gates of the two changed read-data bits and of the unread flag's path to the ring node, which nothing reads once their endpoints take the new cones, are removed"
+reason = "the five new registers (event_ready, event_unread and ready_flag in the register file, the two bits of the sample writer's settle count) are new sinks of the core_clk tree, on leaf buffers that the ECO adds where the leaves nearby are full; the released gates that nothing reads once their loads move to the new logic are removed"
 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
@@ -168,8 +174,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 49
-max = 49
+min = 70
+max = 70
 
 [[goal]]
 figure = "cells_removed"
@@ -178,4 +184,4 @@ max = 14
 
 [[goal]]
 figure = "nets_rerouted"
-max = 883
+max = 959

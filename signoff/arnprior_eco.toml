@@ -19,20 +19,24 @@ except = [
   "u_core/u_register_file/event_ready$_DFF_PN0_",
   "u_core/u_register_file/event_unread$_DFF_PN0_",
   "u_core/u_register_file/ready_flag$_DFF_PN0_",
+  "u_core/u_sample_writer/settle_count[0]$_DFFE_PN0P_",
+  "u_core/u_sample_writer/settle_count[1]$_DFFE_PN0P_",
+  "eco_clock_leaf_0",
+  "eco_clock_leaf_1",
   "u_core/u_register_file/_1780_",
   "u_core/u_register_file/_2150_",
   "u_core/u_register_file/_2155_",
   "u_core/u_register_file/_2156_",
   "u_core/u_register_file/_2614_",
-  "u_core/u_register_file/_2745_",
   "u_core/u_register_file/_2796_",
   "u_core/u_register_file/_2886_",
-  "u_core/u_register_file/_2887_",
-  "u_core/u_register_file/_2888_",
-  "u_core/u_register_file/_2889_",
   "u_core/u_register_file/_2890_",
+  "u_core/u_sample_writer/_2252_",
+  "u_core/u_sample_writer/_3119_",
+  "u_core/u_sample_writer/_3471_",
+  "u_core/u_sample_writer/load_slew62661",
 ]
-reason = "the three new event registers are new sinks of the core_clk tree, and the released gates of the two changed read-data bits and of the unread flag's path to the ring node, which nothing reads once their endpoints take the new cones, are removed"
+reason = "the five new registers (event_ready, event_unread and ready_flag in the register file, the two bits of the sample writer's settle count) are new sinks of the core_clk tree, on leaf buffers that the ECO adds where the leaves nearby are full; the released gates that nothing reads once their loads move to the new logic are removed"
 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
@@ -166,8 +170,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 35
-max = 35
+min = 53
+max = 53
 
 [[goal]]
 figure = "cells_removed"
@@ -176,4 +180,4 @@ max = 12
 
 [[goal]]
 figure = "nets_rerouted"
-max = 420
+max = 581
