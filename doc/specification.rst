@@ -501,5 +501,6 @@ run                 purpose
 ``event_ready``     from release 1.1: ``event_ready`` and the event unread flag,
                     reads around an event report, each change of ``event_ready``
 ``event_resets``    from release 1.1: each reset alone with an event report
-                    unread, and an access in the first cycle after each
+                    unread, and an access in the first cycle after each; TDM
+                    frames that end while the core domain is held in reset
 ==================  ============================================================

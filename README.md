@@ -10,7 +10,7 @@ candidates apart and tracks two talkers. The chip is one flat level in IHP
 SG13G2 at 153.6 MHz, with 20 SRAM macros and its pad ring, on a die of
 2,818 um square.
 
-![release 1.1 layouts, base left and final right, the cells that the ECO added in blue](runs/eco-1.1.png)
+![release 1.1 base layout, the cells that the ECO added in blue](runs/eco-1.1b.png)
 
 The plan is in [doc/specification.rst](doc/specification.rst), the pins,
 registers and report in [doc/interface.rst](doc/interface.rst), the floorplan in
@@ -23,41 +23,46 @@ step, and their versions, are in [tools/README.rst](tools/README.rst).
 ## Release 1.1
 
 Release 1.1 adds ``CONTROL[1]`` (``event_ready``): with it set, ``report_ready``
-rises only for reports that start, move or drop a track. It is a functional
-ECO on the released layouts of both revisions. Release 1.0's RTL, testbench,
-constraints and flow are unchanged, and make still rebuilds its layouts bit for
-bit (the same ``final.def`` SHA-256 as record release-e25c41d, in run
-eco-1.1). The change is the patch ``eco/event_ready.patch``, applied to a copy
-of the sources, and the scripted stage ``flow/functional_eco.tcl`` on each
-revision's routed release database. `make signoff` signs release 1.1 and
-`make signoff-1.0` release 1.0.
+rises only for reports that start, move or drop a track. It also drops a TDM
+frame that completes while the core domain is held in reset, which release
+1.0 could take into hop 1 and so end every hop one frame early. Both are a
+functional ECO on the released layouts of both revisions. Release 1.0's RTL,
+testbench, constraints and flow are unchanged apart from two comments in
+`constraints/func.sdc`, and make still rebuilds its layouts bit for bit (the
+same ``final.def`` SHA-256 as record release-e25c41d, in run eco-1.1b). The
+changes are the patches ``eco/event_ready.patch`` and ``eco/frame_guard.patch``,
+applied in order to a copy of the sources, and the scripted stage
+``flow/functional_eco.tcl`` on each revision's routed release database
+([doc/release_1_1.rst](doc/release_1_1.rst)). `make signoff` signs release 1.1
+and `make signoff-1.0` release 1.0.
 
-**Release 1.1 is not declared.** Its whole sign-off runs have not run yet. The
-runs of record eco-1.1 (commit 10ef2c3's layouts) passed every sign-off check
-that they ran on both ECO layouts, which were all but DRC, LVS and the record
-check, and the own checks listed there. DRC and LVS take about 2 to 5 hours a
-revision here and did not fit in the time of that work. They, the whole runs,
-the antenna check of the ECO GDS and the figures' record (`--record`) are
-the open work of release 1.1.
+**Release 1.1 is not declared.** Its whole sign-off runs have not both ended.
+`make signoff SIGNOFF_RECORD=--record` on the layouts of commit dd83ede (record
+[eco-1.1b](runs/eco-1.1b.rst)) ran the base's whole run first: every check
+that had ended by this commit passed, LVS (27 of 27), power, IR, coverage,
+mutants, gate-level runs, rtl and frozen among them, while DRC was still in
+its first part of the extra rules. The final revision's whole run had not
+started. Both halves, and the figures' record in `runs/signoff.csv`, are the
+open work of release 1.1; a later `make signoff` runs them, skipping a half
+already recorded for inputs of the same content.
 
 | ECO target | base | final |
 |---|---|---|
-| cells moved | 0 (eco-1.1) | 0 (eco-1.1) |
+| cells moved | 0 (eco-1.1b) | 0 (eco-1.1b) |
 | cells resized | 0 | 0 |
-| cells added | 35: 3 registers and 27 gates of the patch's cones, 5 repair buffers | 49: 3 registers, 34 gates, 12 repair buffers |
-| cells removed | 12 released gates of the old cones | 14 |
-| nets routed again (sign-off's count) | 420 | 883 |
+| cells added | 53: 5 registers, 40 gates of the patch's cones, 2 clock leaf buffers, 6 repair buffers | 70: 5 registers, 41 gates, 4 clock leaf buffers, 20 repair buffers |
+| cells removed | 12 released gates whose loads moved | 14 |
+| nets routed again (sign-off's count) | 581 | 959 |
 | frozen: ports, pins, pin order, outline, placement, clock tree | pass | pass |
 
-On the ECO layouts (runs arnprior_eco_check and arnprior_dual_eco_check of
-record [eco-1.1](runs/eco-1.1.rst)): setup +0.121 ns and +0.063 ns, hold
-+0.051 and +0.057 ns, report latency 12,612 and 12,628 cycles, the bench 15 of
-15 and 17 of 17 items, gate-level runs 20 of 20 and 24 of 24, equivalence and
-the rtl check proved, electrical and clock rules met, and the own floorplan,
-route, clock, scan shift, equivalence and reset checks pass. CI runs the
-patched bench (`signoff run signoff/arnprior_eco.toml --only
-lock,design,bench`) and leaves the ECO stage and its sign-off to `make
-signoff`, because the stage would take CI from about 32 to about 45 minutes.
+On the ECO layouts of commit dd83ede (record [eco-1.1b](runs/eco-1.1b.rst),
+partial sign-off runs): setup +0.034 ns and +0.040 ns, hold +0.051 and
++0.057 ns, gate-level runs 20 of 20 and 24 of 24, equivalence and the rtl
+check proved, electrical and clock rules met; the base's worst setup path is
+now the ECO's own. CI runs the patched bench (`signoff run
+signoff/arnprior_eco.toml --only lock,design,bench`) and leaves the ECO stage
+and its sign-off to `make signoff`, because the stage would take CI from about
+32 to about 45 minutes.
 
 ## Release 1.0: targets and results
 
@@ -116,11 +121,17 @@ the build folders (runs flow-2818, dual-2818 and antenna-release).
 
 ## What is closed and open
 
-Release 1.1 is open: its whole sign-off runs (DRC and LVS among them), the
-antenna, grid and idle-ratio checks on its layouts, its record of figures, a
-second build of the ECO stage to show that it repeats, and the released bench
-on its netlists have not run (record eco-1.1). The die goal stands open for
-its configurations as for release 1.0's.
+Release 1.1 is open: its whole sign-off runs have not both ended (above),
+grid current density has not run on its layouts (it reads the whole run's IR
+results), and the released bench has not run on its netlists. Ran on the
+ECO layouts of commit dd83ede (record eco-1.1b): partial sign-off of every
+check but the decks, power, IR, coverage, mutants and the project checks,
+passing on both; the own floorplan, route, clock, scan-shift, equivalence
+and reset checks on the final revision; drawn antennas (31 rules without a
+marker) on the base; idle ratio 9.76% (base) and 10.31% (final); and a second
+build of the base's ECO from an empty folder, which gave a byte-identical
+database. The die goal stands open for its configurations as for release
+1.0's.
 
 Release 1.0:
 
@@ -153,18 +164,18 @@ Open (the die goal of each revision has its row in
 - `make antenna-strict` is not part of `make signoff-1.0`; it ran on both
   revisions' GDS in run antenna-release, whose layouts the release run
   rebuilt with the same DEF. Release 1.1's `make signoff` runs it in each
-  half's own checks, and it has not yet run on the ECO layouts;
+  half's own checks; it passed on the base's ECO layout (record eco-1.1b);
 - the reset of the core domain reaches its flip-flops through a chain of
   about 26 repair buffers, not a tree built on purpose: its worst recovery
   slack is about +0.33 ns at the slow corner in sign-off's func report.
   Building a tree would change the released layout. Release 1.1's new
-  registers join it through one buffer below an existing leaf (recovery
-  +1.22 ns base, +3.28 ns final, in the ECO stage's own report, record
-  eco-1.1);
+  registers join it at the nearest copy, at the end of the chain (worst
+  recovery +1.47 ns base, +1.26 ns final, in the ECO stage's own report,
+  record eco-1.1b);
 - the test controls' trees are built only by the repair rounds after routing.
   The ECO stage leaves them as released and repairs the new loads on them with
   the test controls free; sign-off's electrical check (19 of 19, slew included)
-  passed on both ECO layouts, which is how that was checked (record eco-1.1).
+  passed on both ECO layouts, which is how that was checked (record eco-1.1b).
   Building them before routing would change the released layout.
 
 ## Building and testing
