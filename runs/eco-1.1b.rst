@@ -109,24 +109,37 @@ last buffer now also drives the settle count.
 Sign-off, whole run of the base
 -------------------------------
 
-``make signoff SIGNOFF_RECORD=--record`` started the base's whole run
-(``signoff run signoff/arnprior_eco.toml --record``) on the layout above.
-These checks had passed when this record was written, DRC being still in its
-first part of the extra rules (single-threaded, started 1 h 40 min earlier)::
+``make signoff SIGNOFF_RECORD=--record`` ran the base's half first: the whole
+run ``signoff run signoff/arnprior_eco.toml --record`` on the layout above,
+then its own checks. The run took 2 h 13 min, DRC 7,192 s of it::
 
-   PASS lock, design (14 of 14), size, bench (15 of 15), placement, grid (15
-        of 15), structure, antenna, crossings (10 of 10), parasitics,
-        electrical (19 of 19), corners, slack (36 of 36), equiv, macros (19
-        of 19), clocks (19 of 19), constrained, sdc (22 of 22), exceptions,
-        coverage, mutants (five survivors, each in the table of survivors
-        that tb/README.rst answers: enable_lane, a clock gate's test enable,
-        an SRAM read register, the core-ready synchronizer and fft512's
-        chained), gatesim (20 of 20), frozen (7 of 7),
-        power, routing (6 of 6), ir, rtl (7 of 7), lvs (27 of 27)
+   SIGNOFF OPEN arnprior_eco (not signed off): 29 passed; open: goals;
+   not applicable: rebuilt, levels, faults, record
+   fail die_area_um2: 7.9411e+06 (at most 7e+06) [open: ...]
+   N/A  record  17 figures were written to runs/signoff.csv, not compared
 
-DRC, the project checks (levels, goals, faults, record) and the verdict, the
-grid current density that reads the run's IR results, and the final
-revision's whole run had not run.
+The 29 are lock, design (14 of 14), size, bench (15 of 15), placement, grid
+(15 of 15), structure, antenna, crossings (10 of 10), parasitics, electrical
+(19 of 19), corners, slack (36 of 36), equiv, macros (19 of 19), clocks (19
+of 19), constrained, sdc (22 of 22), exceptions, coverage, mutants (five
+survivors, each in the table of survivors that tb/README.rst answers:
+enable_lane, a clock gate's test enable, an SRAM read register, the
+core-ready synchronizer and fft512's chained), gatesim (20 of 20), frozen (7
+of 7), power (258.65 mW), routing (6 of 6), ir (0.17%), rtl (7 of 7), lvs
+(27 of 27) and drc (3 of 3). Report latency 12,612 cycles, setup +0.034 ns,
+hold +0.051 ns.
+
+The base's own checks (``make eco-checks``) all passed: floorplan check,
+route check, clock report (``core_clk`` insertion 2.710 ns, skew 0.337 ns at
+the slow corner; the latest pin is ``settle_count[1]`` on an added leaf
+buffer), scan shift through 18,422 of 18,422 flip-flops, equivalence (patched
+RTL to patched synthesis in 32 s, layout to the ECO's netlist in 2 s), the
+four-state reset check on the RTL, the ECO's netlist and the stitched
+netlist, grid current density (worst segment at 47.7% of its limit, Metal1,
+VSS), idle ratio 9.76%, and drawn antennas (31 rules without a marker).
+
+The final revision's whole run started after the base's half and had not
+ended when this record was written.
 
 Own checks
 ----------
@@ -141,9 +154,8 @@ check on the RTL, the ECO's netlist and the stitched netlist pass.
 
 Final revision: idle ratio of the ECO's netlist 10.31% of full load.
 
-Base (the same targets): idle ratio of the ECO's netlist on the patched
-bench's sustained run 9.76% of full load (limit 15%), and the drawn-antenna
-check with the kit's deck made stricter, 31 rules without a marker, pass.
+Final revision, drawn antennas with the kit's deck made stricter: 31 rules
+without a marker.
 
 A second build of the base's ECO from an empty folder
 (``make eco-layout ECO_BUILD=build/eco_repeat``: synthesis of the patched

@@ -36,15 +36,16 @@ applied in order to a copy of the sources, and the scripted stage
 ([doc/release_1_1.rst](doc/release_1_1.rst)). `make signoff` signs release 1.1
 and `make signoff-1.0` release 1.0.
 
-**Release 1.1 is not declared.** Its whole sign-off runs have not both ended.
-`make signoff SIGNOFF_RECORD=--record` on the layouts of commit dd83ede (record
-[eco-1.1b](runs/eco-1.1b.rst)) ran the base's whole run first: every check
-that had ended by this commit passed, LVS (27 of 27), power, IR, coverage,
-mutants, gate-level runs, rtl and frozen among them, while DRC was still in
-its first part of the extra rules. The final revision's whole run had not
-started. Both halves, and the figures' record in `runs/signoff.csv`, are the
-open work of release 1.1; a later `make signoff` runs them, skipping a half
-already recorded for inputs of the same content.
+**Release 1.1 is not declared.** Only the base's half of its sign-off has
+ended. `make signoff SIGNOFF_RECORD=--record` on the layouts of commit dd83ede
+(record [eco-1.1b](runs/eco-1.1b.rst)) gave the base SIGNOFF OPEN, with 29
+checks passed and only the die goal open (DRC clean, LVS 27 of 27; the record
+check wrote the 17 figures to `runs/signoff.csv` instead of comparing them),
+and every own check of the base passed. The final revision's whole run was
+started after it and had not ended at this commit. It, a run of the record
+check against the committed figures, and then the declaration are the open
+work of release 1.1; a later `make signoff SIGNOFF_RECORD=--record` skips a
+half already recorded for inputs of the same content.
 
 | ECO target | base | final |
 |---|---|---|
@@ -55,11 +56,24 @@ already recorded for inputs of the same content.
 | nets routed again (sign-off's count) | 581 | 959 |
 | frozen: ports, pins, pin order, outline, placement, clock tree | pass | pass |
 
-On the ECO layouts of commit dd83ede (record [eco-1.1b](runs/eco-1.1b.rst),
-partial sign-off runs): setup +0.034 ns and +0.040 ns, hold +0.051 and
-+0.057 ns, gate-level runs 20 of 20 and 24 of 24, equivalence and the rtl
-check proved, electrical and clock rules met; the base's worst setup path is
-now the ECO's own. CI runs the patched bench (`signoff run
+| release 1.1 figure | base (whole run, eco-1.1b) | final (partial runs, eco-1.1b) |
+|---|---|---|
+| setup, slow corner | +0.034 ns, the ECO's new path to `holding[49]` | +0.040 ns, the release's reset chain |
+| hold | +0.051 ns | +0.057 ns |
+| report latency | 12,612 cycles | not run (bench in the whole run) |
+| gate-level runs | 20 of 20 | 24 of 24 |
+| equivalence, rtl | proved | proved |
+| DRC, LVS | clean, 27 of 27 | not run |
+| power, IR drop | 258.65 mW, 0.17% | not run |
+| clock insertion, skew (own report) | 2.710 ns, 0.337 ns | 2.445 ns, 0.222 ns |
+| idle ratio (own check) | 9.76% | 10.31% |
+| grid current density (own check) | worst segment at 47.7% of its limit | not run |
+| drawn antennas (own check) | no marker in 31 rules | no marker in 31 rules |
+| scan shift (own check) | 18,422 flip-flops | 19,153 flip-flops |
+
+The base's latest clock pin is now a new register, ``settle_count[1]``, on a
+clock leaf buffer that the ECO added, so insertion and skew moved from release
+1.0's 2.689 ns and 0.320 ns; both stay within 3.5 ns and 0.6 ns. CI runs the patched bench (`signoff run
 signoff/arnprior_eco.toml --only lock,design,bench`) and leaves the ECO stage
 and its sign-off to `make signoff`, because the stage would take CI from about
 32 to about 45 minutes.
@@ -121,14 +135,14 @@ the build folders (runs flow-2818, dual-2818 and antenna-release).
 
 ## What is closed and open
 
-Release 1.1 is open: its whole sign-off runs have not both ended (above),
-grid current density has not run on its layouts (it reads the whole run's IR
-results), and the released bench has not run on its netlists. Ran on the
-ECO layouts of commit dd83ede (record eco-1.1b): partial sign-off of every
-check but the decks, power, IR, coverage, mutants and the project checks,
-passing on both; the own floorplan, route, clock, scan-shift, equivalence
-and reset checks on the final revision; drawn antennas (31 rules without a
-marker) on the base; idle ratio 9.76% (base) and 10.31% (final); and a second
+Release 1.1 is open: the final revision's whole sign-off run has not ended
+(above), its grid current density, which reads that run's IR results, has not
+run, and the released bench has not run on the ECO netlists. Ran on the ECO
+layouts of commit dd83ede (record eco-1.1b): the base's whole run (SIGNOFF
+OPEN, only the die goal open) and all its own checks; partial sign-off of
+every check but the decks, power, IR, coverage and mutants on the final
+revision, passing; its own floorplan, route, clock, scan-shift, equivalence,
+reset, idle-ratio (10.31%) and drawn-antenna checks, passing; and a second
 build of the base's ECO from an empty folder, which gave a byte-identical
 database. The die goal stands open for its configurations as for release
 1.0's.
@@ -164,7 +178,7 @@ Open (the die goal of each revision has its row in
 - `make antenna-strict` is not part of `make signoff-1.0`; it ran on both
   revisions' GDS in run antenna-release, whose layouts the release run
   rebuilt with the same DEF. Release 1.1's `make signoff` runs it in each
-  half's own checks; it passed on the base's ECO layout (record eco-1.1b);
+  half's own checks; it passed on both ECO layouts (record eco-1.1b);
 - the reset of the core domain reaches its flip-flops through a chain of
   about 26 repair buffers, not a tree built on purpose: its worst recovery
   slack is about +0.33 ns at the slow corner in sign-off's func report.
