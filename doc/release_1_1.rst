@@ -110,6 +110,9 @@ runs these steps into ``build/eco`` and ``build/dual_eco``:
 
 ``make signoff`` runs both ECO layouts through their whole sign-off runs and the
 own checks (``make eco-checks``), building the release layouts on the way.
+With ``SIGNOFF_RECORD=--record`` the runs write their figures to
+``runs/signoff.csv``, and each half's record of its result is keyed by its
+inputs as they stand after the run.
 ``make signoff-1.0`` keeps release 1.0's sign-off.
 
 Cones and targets
@@ -189,3 +192,7 @@ Limits of the stage
   sign-off's electrical check judges their slew.
 * The comparison is a simulation. The equivalence check of the ECO layout
   against the patched RTL is the proof.
+* A half's record is keyed by a hash of every input, ``runs/signoff.csv``
+  whole among them. The final revision's run with ``SIGNOFF_RECORD=--record``
+  adds its rows to that file, so a later call of ``make signoff`` runs the
+  base's half again.

@@ -210,7 +210,7 @@ counts as signed off. `build/` is a link to a folder outside the checkout.
 | `make views` | hand-off views of a build folder: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make eco-layout` | release 1.1's ECO layout of a revision from its release layout (`TALKERS=2 BUILD=build/dual` for the final one) |
 | `make eco-checks`, `make eco-views` | the own checks and the hand-off views of an ECO layout |
-| `make signoff` | release 1.1: both ECO layouts from a clean checkout, their whole sign-off runs and own checks; a half already recorded for inputs of the same content is not run again |
+| `make signoff` | release 1.1: both ECO layouts from a clean checkout, their whole sign-off runs and own checks; a half already recorded for inputs of the same content is not run again; `SIGNOFF_RECORD=--record` writes the runs' figures to `runs/signoff.csv` |
 | `make signoff-1.0` | release 1.0: both revisions to GDS, their whole sign-off runs and the own checks |
 | `make ci` | the checks that continuous integration runs (`.ci/run`) |
 
