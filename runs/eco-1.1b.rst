@@ -138,8 +138,21 @@ four-state reset check on the RTL, the ECO's netlist and the stitched
 netlist, grid current density (worst segment at 47.7% of its limit, Metal1,
 VSS), idle ratio 9.76%, and drawn antennas (31 rules without a marker).
 
-The final revision's whole run started after the base's half and had not
-ended when this record was written.
+The final revision's whole run (``signoff run signoff/arnprior_dual_eco.toml
+--record``) started after the base's half. When this record was written, 28
+minutes in, LVS, DRC and the project checks were still running, and these had
+passed::
+
+   PASS lock, design (14 of 14), size, placement, bench (17 of 17), grid (15
+        of 15), antenna, structure, crossings (10 of 10), parasitics,
+        electrical (19 of 19), slack (36 of 36), corners, equiv, macros (19
+        of 19), constrained, clocks (19 of 19), sdc (22 of 22), exceptions,
+        coverage, frozen (7 of 7), gatesim (24 of 24), mutants (five
+        survivors, each in tb/README.rst's table: enable_lane, track_assign,
+        a clock gate's test enable, fft512's chained, second_found), power,
+        ir, routing (6 of 6), rtl (7 of 7)
+
+The run ends with the session that started it, so it has no verdict.
 
 Own checks
 ----------

@@ -42,7 +42,9 @@ ended. `make signoff SIGNOFF_RECORD=--record` on the layouts of commit dd83ede
 checks passed and only the die goal open (DRC clean, LVS 27 of 27; the record
 check wrote the 17 figures to `runs/signoff.csv` instead of comparing them),
 and every own check of the base passed. The final revision's whole run was
-started after it and had not ended at this commit. It, a run of the record
+started after it; at this commit 27 of its checks had passed (bench 17 of 17,
+gatesim 24 of 24, rtl, equiv, frozen, power, IR among them) and LVS, DRC and
+the project checks were still running. It, a run of the record
 check against the committed figures, and then the declaration are the open
 work of release 1.1; a later `make signoff SIGNOFF_RECORD=--record` skips a
 half already recorded for inputs of the same content.
