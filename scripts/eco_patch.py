@@ -344,25 +344,25 @@ def endpoints(flat):
     return result
 
 
-def cone(flat, net, stop):
-    """Cells of the patched netlist between the net and its leaves or stopping nets, outputs first."""
-    cells = []
-    seen = set()
+def fan_in(flat, net, stop=lambda net: False):
+    """Nets of a net's combinational cone, its leaves included, and the gates that drive them. A net that
+    stop accepts is kept, but its driver is not walked through."""
+    nets = set()
+    cells = set()
     stack = [net]
     while stack:
         current = stack.pop()
-        if current in seen or current in stop or current[0] == "const":
+        if current in nets or current[0] == "const":
             continue
-        seen.add(current)
+        nets.add(current)
         driver = flat.driver.get(current)
-        if driver is None or flat.is_leaf_cell(driver[0]):
+        if driver is None or flat.is_leaf_cell(driver[0]) or stop(current):
             continue
-        cells.append(driver[0])
-        master, pins = flat.cells[driver[0]]
-        for pin, key in pins.items():
+        cells.add(driver[0])
+        for pin, key in flat.cells[driver[0]][1].items():
             if not flat.is_output(driver[0], pin):
                 stack.append(flat.find(key))
-    return cells
+    return nets, cells
 
 
 def fan_out(flat, net, limit):
@@ -469,22 +469,7 @@ def main():
         return spread[net]
 
     def copied_gates(net):
-        gates = set()
-        stack = [net]
-        seen = set()
-        while stack:
-            current = stack.pop()
-            if current in seen or current[0] == "const":
-                continue
-            seen.add(current)
-            driver = patched.driver.get(current)
-            if driver is None or patched.is_leaf_cell(driver[0]) or new_simulator.value(current) in layout_values:
-                continue
-            gates.add(driver[0])
-            for pin, key in patched.cells[driver[0]][1].items():
-                if not patched.is_output(driver[0], pin):
-                    stack.append(patched.find(key))
-        return len(gates)
+        return len(fan_in(patched, net, lambda current: new_simulator.value(current) in layout_values)[1])
 
     def try_moves(moves):
         cone_nets = set()
@@ -512,33 +497,17 @@ def main():
                 wrong.add(endpoint)
         return after, reach, wrong, mended
 
-    def cone_nets_of(flat, net):
-        nets = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current in nets or current[0] == "const":
-                continue
-            nets.add(current)
-            driver = flat.driver.get(current)
-            if driver is None or flat.is_leaf_cell(driver[0]):
-                continue
-            for pin, key in flat.cells[driver[0]][1].items():
-                if not flat.is_output(driver[0], pin):
-                    stack.append(flat.find(key))
-        return nets
-
     moves = {}
     after, reach, wrong, mended_endpoints = try_moves(moves)
     while True:
         remaining = changed_set - mended_endpoints
         counts = defaultdict(int)
         for endpoint in remaining:
-            for net in cone_nets_of(layout, layout_endpoints[endpoint]):
+            for net in fan_in(layout, layout_endpoints[endpoint])[0]:
                 counts[net] += 1
         options = set()
         for endpoint in remaining:
-            options |= cone_nets_of(patched, new_endpoints[endpoint])
+            options |= fan_in(patched, new_endpoints[endpoint])[0]
         options = sorted(options, key=lambda net: (copied_gates(net), net[1]))
         best = None
         for net, count in sorted(counts.items(), key=lambda item: (-item[1], item[0][1])):
