@@ -1,11 +1,10 @@
 # equivalence of the flow's netlists with the RTL
 
 EQUIV ?= build/equiv
-# the netlist that is proved against the RTL with its synthesis stages as hints, and the one that the layout is
-# proved against; an ECO layout's own netlist takes unchanged units from the release (flow/functional_eco.mk)
+# the netlist that is proved against the RTL with its synthesis stages as hints; an ECO layout's own netlist
+# takes unchanged units from the release, so it names its full synthesis here (flow/functional_eco.mk)
 EQUIV_SYNTH_NETLIST ?= $(NETLIST)
 EQUIV_HINTS ?= $(BUILD)/synth/stages
-EQUIV_GOLDEN ?= $(NETLIST)
 EQUIV_THREADS ?= 4
 
 # A good proof takes under a minute. A fault deep in a register loop can end as no answer only when the budget is
@@ -37,7 +36,7 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST)
 # The layout netlist is proved against the synthesized one register by register. With equiv-synth this proves it
 # equal to the RTL in a few seconds, where the direct job below takes minutes.
 equiv: equiv-synth $(EQUIV_NETLIST)
-	$(EQUIV_JOB) --golden $(EQUIV_GOLDEN) --netlist $(EQUIV_NETLIST) --work $(EQUIV)/layout $(EQUIV_SCAN)
+	$(EQUIV_JOB) --golden $(NETLIST) --netlist $(EQUIV_NETLIST) --work $(EQUIV)/layout $(EQUIV_SCAN)
 
 equiv-direct: $(EQUIV_NETLIST) $(NETLIST)
 	$(EQUIV_JOB) --hints $(BUILD)/synth/stages --netlist $(EQUIV_NETLIST) --work $(EQUIV)/direct $(EQUIV_SCAN) --wall 1800
