@@ -8,7 +8,9 @@ threads) with the ``final.def`` SHA-256 of record release-e25c41d
 commit dd83ede, with both patches (``eco/event_ready.patch`` and
 ``eco/frame_guard.patch``), into ``build/eco`` (``final.def`` 08098564d3a249bd)
 and ``build/dual_eco`` (91c0b6e1d8980348). The sign-off command was version
-1.6d. The pictures are ``eco-1.1b.png`` (base) and ``eco-1.1b-dual.png``
+1.6d. Commit 920cc37 rewrote a walk of ``scripts/eco_patch.py``; run on the same
+netlists it writes the same ``patch.tcl`` and report for both revisions, byte
+for byte. The ECO layouts were not built again after it. The pictures are ``eco-1.1b.png`` (base) and ``eco-1.1b-dual.png``
 (final), written by ``make eco-picture``, with the added cells in blue.
 
 Patch and cones
