@@ -54,11 +54,12 @@ ECO_BOX_LIBS := $(filter-out $(ECO_CELL_LIB),$(SLOW_LIBS))
 $(ECO_BUILD)/stamps/patch: $(ECO_NETLIST) $(NETLIST) $(BUILD)/final.odb FORCE
 	$(call stamp,$(ECO_NETLIST) $(NETLIST) $(BUILD)/final.v scripts/eco_patch.py $(SLOW_LIBS),$(TOP))
 
+# An unchanged patch keeps its date, and the stamp takes that date, so the stage does not run again.
 $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/patch
 	python3 scripts/eco_patch.py --released $(NETLIST) --patched $(ECO_NETLIST) --lib $(ECO_CELL_LIB) \
 	  $(addprefix --box-lib ,$(ECO_BOX_LIBS)) --layout $(BUILD)/final.v --top $(TOP) --tcl $@.new \
 	  --report $(ECO_BUILD)/patch_report.txt > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; touch -r $@ $(ECO_BUILD)/stamps/patch; else mv $@.new $@; fi
 
 $(ECO_BUILD)/stamps/functional_eco: FORCE
 	@mkdir -p $(dir $@)
@@ -87,15 +88,17 @@ eco-picture: $(ECO_BUILD)/routed.png
 
 # Sign-off of release 1.1: each revision's ECO layout, its whole sign-off run and the checks of our own on it.
 # A whole run takes longer than some sessions on this machine, so each half keeps a record of its result with
-# a hash of every file that the run and the checks read, and a later call that finds the same hash prints the
-# recorded result instead of running the half again.
+# a hash of every file that the run and the checks read, with the half's own rows of runs/signoff.csv in place
+# of the whole file, and a later call that finds the same hash prints the recorded result instead of running
+# the half again. Recording one half therefore leaves the other's record standing.
 ECO_SIGNOFF_RUN := $(SIGNOFF_OUT)/$(basename $(notdir $(ECO_CONFIG)))
 ECO_RECORD := $(ECO_BUILD)/signoff_record.txt
+ECO_NAME := $(basename $(notdir $(ECO_CONFIG)))
 ECO_CHECKS := check-floorplan route-check clock-report scan-sim equiv xcheck grid-em idle-ratio antenna-strict
 ECO_INPUTS = $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.odb \
              $(ECO_BUILD)/scan_chains.txt $(ECO_NETLIST) $(ECO_CONFIG) $(subst _eco.toml,.limits.toml,$(ECO_CONFIG)) \
              $(ECO_DESIGN) $(ECO_RTL_FILES) $(ECO_SRC)/tb/arnprior_tb.sv $(FUNC_SDC) $(SHIFT_SDC) signoff/pending \
-             runs/signoff.csv $(sort $(shell find scripts tests -type f -not -name '*.pyc')) Makefile $(wildcard *.mk flow/*.mk tools/*)
+             $(sort $(shell find scripts tests -type f -not -name '*.pyc')) Makefile $(wildcard *.mk flow/*.mk tools/*)
 
 # The own checks on an ECO layout: the release's targets, pointed at the ECO's build folder. The floorplan check
 # reads the placed stage, which the ECO takes unchanged from the release ([frozen] placement holds it).
@@ -117,7 +120,7 @@ eco-checks: $(ECO_BUILD)/final.gds
 SIGNOFF_RECORD ?=
 
 signoff-eco: eco-layout eco-picture
-	@hash=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
+	@hash=$$({ cat $(ECO_INPUTS); grep '^$(ECO_NAME),' runs/signoff.csv; } | sha256sum | cut -c1-64); \
 	if [ -f $(ECO_RECORD) ] && [ "$$(head -n 1 $(ECO_RECORD))" = "inputs $$hash" ]; then \
 	  echo "$(ECO_CONFIG): recorded for these inputs"; cat $(ECO_RECORD); \
 	else \
@@ -127,7 +130,7 @@ signoff-eco: eco-layout eco-picture
 	  $(ECO_CHECK_MAKE) $(ECO_CHECKS) > $(ECO_BUILD)/checks_run.log 2>&1; echo "checks $$?" >> $(ECO_RECORD).new; \
 	  grep -h '^SIGNOFF ' $(ECO_BUILD)/signoff_run.log >> $(ECO_RECORD).new; \
 	  grep -h ': pass\|FAIL\|^pass \|^open ' $(ECO_BUILD)/checks_run.log >> $(ECO_RECORD).new; \
-	  hash=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); \
+	  hash=$$({ cat $(ECO_INPUTS); grep '^$(ECO_NAME),' runs/signoff.csv; } | sha256sum | cut -c1-64); \
 	  { echo "inputs $$hash"; cat $(ECO_RECORD).new; } > $(ECO_RECORD); rm -f $(ECO_RECORD).new; cat $(ECO_RECORD); \
 	fi; \
 	! grep -q '^\(signoff\|checks\) [1-9]' $(ECO_RECORD)
