@@ -38,5 +38,6 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST)
 equiv: equiv-synth $(EQUIV_NETLIST)
 	$(EQUIV_JOB) --golden $(NETLIST) --netlist $(EQUIV_NETLIST) --work $(EQUIV)/layout $(EQUIV_SCAN)
 
-equiv-direct: $(EQUIV_NETLIST) $(NETLIST)
-	$(EQUIV_JOB) --hints $(BUILD)/synth/stages --netlist $(EQUIV_NETLIST) --work $(EQUIV)/direct $(EQUIV_SCAN) --wall 1800
+# The layout netlist straight against the RTL, with the same hints as equiv-synth.
+equiv-direct: $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST)
+	$(EQUIV_JOB) --hints $(EQUIV_HINTS) --netlist $(EQUIV_NETLIST) --work $(EQUIV)/direct $(EQUIV_SCAN) --wall 1800
