@@ -112,7 +112,10 @@ runs these steps into ``build/eco`` and ``build/dual_eco``:
 own checks (``make eco-checks``), building the release layouts on the way.
 With ``SIGNOFF_RECORD=--record`` the runs write their figures to
 ``runs/signoff.csv``, and each half's record of its result is keyed by its
-inputs as they stand after the run.
+inputs as they stand after the run, with its own rows of that file in place of
+the whole file, so that recording one half leaves the other's record
+standing. A patch that the patch script writes again byte for byte keeps its
+date, and the stage does not run again.
 ``make signoff-1.0`` keeps release 1.0's sign-off.
 
 Cones and targets
@@ -192,7 +195,3 @@ Limits of the stage
   sign-off's electrical check judges their slew.
 * The comparison is a simulation. The equivalence check of the ECO layout
   against the patched RTL is the proof.
-* A half's record is keyed by a hash of every input, ``runs/signoff.csv``
-  whole among them. The final revision's run with ``SIGNOFF_RECORD=--record``
-  adds its rows to that file, so a later call of ``make signoff`` runs the
-  base's half again.
