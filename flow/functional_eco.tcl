@@ -83,19 +83,23 @@ proc buffered_copies {net} {
   return $copies
 }
 
-# The copy of a signal whose loads lie nearest a place, among copies with room for one more load under the
-# library's fanout limit of 8; the nearest of all if none has room.
-# A copy with room for a load is taken only near the place: the nearest leaf with room for a new register in
-# the final revision lay 500 um away, and its clock slew rose to 421 ps.
+# A net has room for one more load under the library's fanout limit of 8, which binds the clock nets too.
+# A copy or clock leaf with room is taken only within 60 um of the place: the nearest leaf with room for a new
+# register in the final revision lay 500 um away, and its clock slew rose to 421 ps.
+set max_fanout 8
+set room_reach_um 60
+
+# The copy of a signal whose loads lie nearest a place, among copies with room near it; the nearest of all if
+# none has room.
 proc nearest_copy {copies place} {
   global dbu
-  set room_reach [expr {60 * $dbu}]
+  set room_reach [expr {$::room_reach_um * $dbu}]
   set best NULL
   set best_distance 0
   foreach pass {room any} {
     foreach net $copies {
       set loads [net_loads $net]
-      if {$pass eq "room" && [llength $loads] >= 8} continue
+      if {$pass eq "room" && [llength $loads] >= $::max_fanout} continue
       set points [lmap iterm $loads {inst_center [$iterm getInst]}]
       set driver [net_driver $net]
       if {$driver ne "NULL"} {
@@ -241,8 +245,6 @@ proc signal_net {word place} {
 }
 
 # A new register's clock: the nearest leaf of the tree that clocks a named register, with room for one more sink.
-# The clock nets keep the limits' fanout of 8.
-set max_clock_fanout 8
 # A net that feeds clock gates is a trunk, not a leaf (final revision, first try: a new register on the net
 # below the root buffer saw its clock 1.5 ns early and failed recovery by 0.23 ns).
 proc clock_root {net} {
@@ -275,7 +277,7 @@ proc clock_leaf {like place {grow 0}} {
   # At the legal place a leaf must have room within reach of its buffer. Else a leaf buffer of the same kind
   # is added on the nearest net above the leaves that has room, since the leaves nearby are full and the
   # nearest one with room can lie hundreds of microns away.
-  set reach [expr {60 * $dbu}]
+  set reach [expr {$::room_reach_um * $dbu}]
   set best NULL
   set parent NULL
   set parent_distance 0
@@ -283,14 +285,14 @@ proc clock_leaf {like place {grow 0}} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
     set d [distance [inst_center [$driver getInst]] $place]
-    if {[llength [net_loads $net]] < $::max_clock_fanout && $d <= $reach && ($best eq "NULL" || $d < $best_distance)} {
+    if {[llength [net_loads $net]] < $::max_fanout && $d <= $reach && ($best eq "NULL" || $d < $best_distance)} {
       set best $net
       set best_distance $d
     }
     set input [[$driver getInst] findITerm A]
     if {$input ne "NULL" && [$input getNet] ne "NULL"} {
       set above [$input getNet]
-      if {[llength [net_loads $above]] < $::max_clock_fanout && ($parent eq "NULL" || $d < $parent_distance)} {
+      if {[llength [net_loads $above]] < $::max_fanout && ($parent eq "NULL" || $d < $parent_distance)} {
         set parent $above
         set parent_distance $d
         set kind [[[$driver getInst] getMaster] getName]
@@ -480,10 +482,12 @@ proc reroute_touched {} {
 
 # Repair reaches only the touched nets: every other net and every released cell is held as it stands.
 # Released cells are also made firm, because buffering for fanout shifted a released neighbour by a site.
+# It returns the held objects and, apart, the cells made firm.
 proc hold_untouched {} {
   global block before
   set touched [touched_nets]
   set held {}
+  set firm {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
       $net setDoNotTouch 1
@@ -496,20 +500,20 @@ proc hold_untouched {} {
       lappend held $inst
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
-        lappend held [list firm $inst]
+        lappend firm $inst
       }
     }
   }
-  return $held
+  return [list $held $firm]
 }
 
-proc release_held {held} {
+proc release_held {held_and_firm} {
+  lassign $held_and_firm held firm
   foreach object $held {
-    if {[lindex $object 0] eq "firm"} {
-      [lindex $object 1] setPlacementStatus PLACED
-    } else {
-      $object setDoNotTouch 0
-    }
+    $object setDoNotTouch 0
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus PLACED
   }
 }
 
