@@ -193,5 +193,12 @@ Limits of the stage
 * The ``scan_en`` and ``test_mode`` trees stay as the release repaired them.
   The new loads on them are repaired with the test controls free, and
   sign-off's electrical check judges their slew.
-* The comparison is a simulation. The equivalence check of the ECO layout
-  against the patched RTL is the proof.
+* The comparison is a simulation. The proofs are the own equivalence
+  checks (the patched RTL against the patched copy's full synthesis, and the
+  layout against the ECO's netlist, register by register) and sign-off's
+  ``equiv`` and ``rtl`` checks. No check of our own proves the ECO's netlist,
+  whose unchanged units come from the release's synthesis, equal to the
+  patched copy's full synthesis. Sign-off's ``rtl`` check of the layout
+  against the patched RTL leaves about 810 compare points, mostly products in
+  the transform lanes, to random runs, and a direct proof with the patched
+  synthesis as hints ended undecided (record signoff-eco-1.1c).

@@ -60,3 +60,5 @@ eco-1.1-dual,ECO stage (final revision),0.063,0.00,0.057,0,0 router violations,,
 eco-1.1b,ECO stage (base),0.034,0.00,0.051,0,0 router violations,2.041 cells,"release 1.1 with the frame guard, layout of commit dd83ede: 53 cells added, 12 removed, 0 moved, 581 nets rerouted; partial sign-off: frozen, equiv, rtl, gatesim, slack, electrical, clocks, routing pass"
 eco-1.1b-dual,ECO stage (final revision),0.040,0.00,0.057,0,0 router violations,2.122 cells,"release 1.1 with the frame guard, layout of commit dd83ede: 70 cells added, 14 removed, 0 moved, 959 nets rerouted; partial sign-off as for the base; own floorplan, route, clock, scan, equivalence and reset checks pass"
 signoff-eco-1.1b,whole sign-off (base ECO),0.034,0.00,0.051,0,0 rule markers,2.041 cells,"release 1.1 base ECO layout of commit dd83ede, make signoff SIGNOFF_RECORD=--record: SIGNOFF OPEN, 29 checks pass; only the die goal open; 17 figures recorded; own checks pass"
+signoff-eco-1.1c,whole sign-off (base ECO),0.034,0.00,0.051,0,0 rule markers,2.041 cells,"release 1.1 base ECO layout of commit dd83ede, inputs of commit 22b8d65, make signoff SIGNOFF_RECORD=--record: SIGNOFF OPEN, 29 checks pass; only the die goal open; the 17 figures as in signoff-eco-1.1b; own checks pass"
+signoff-eco-1.1c-dual,whole sign-off (final ECO),0.040,0.00,0.057,0,0 rule markers,2.122 cells,"release 1.1 final ECO layout of commit dd83ede, inputs of commit 22b8d65, make signoff SIGNOFF_RECORD=--record: SIGNOFF OPEN, 29 checks pass; only the die goal open; 17 figures recorded; own checks pass"

@@ -36,18 +36,22 @@ applied in order to a copy of the sources, and the scripted stage
 ([doc/release_1_1.rst](doc/release_1_1.rst)). `make signoff` signs release 1.1
 and `make signoff-1.0` release 1.0.
 
-**Release 1.1 is not declared.** Only the base's half of its sign-off has
-ended. `make signoff SIGNOFF_RECORD=--record` on the layouts of commit dd83ede
-(record [eco-1.1b](runs/eco-1.1b.rst)) gave the base SIGNOFF OPEN, with 29
-checks passed and only the die goal open (DRC clean, LVS 27 of 27; the record
-check wrote the 17 figures to `runs/signoff.csv` instead of comparing them),
-and every own check of the base passed. The final revision's whole run was
-started after it; at this commit 27 of its checks had passed (bench 17 of 17,
-gatesim 24 of 24, rtl, equiv, frozen, power, IR among them) and LVS, DRC and
-the project checks were still running. It, a run of the record
-check against the committed figures, and then the declaration are the open
-work of release 1.1; a later `make signoff SIGNOFF_RECORD=--record` skips a
-half already recorded for inputs of the same content.
+**Release 1.1 is not declared.** Both halves of its sign-off have now run
+whole. `make signoff SIGNOFF_RECORD=--record` on the ECO layouts of commit
+dd83ede, with the inputs of commit 22b8d65 (record
+[signoff-eco-1.1c](runs/signoff-eco-1.1c.rst)), gave the base and the final
+revision SIGNOFF OPEN, each with 29 checks passed and only the die goal open
+(DRC clean, LVS 27 of 27); the record check wrote each run's 17 figures to
+`runs/signoff.csv` instead of comparing them, and the base's figures came out
+as in its first whole run (record eco-1.1b). Every own check of both halves
+passed. Open before the declaration: `make signoff` from a clean checkout,
+without `--record`, so that the record checks compare the figures with
+`runs/signoff.csv`, as release 1.0 was declared (record
+[release-e25c41d](runs/release-e25c41d.rst)); it takes about 5 h here.
+Commit c5f5a86 then restated two constants of the ECO stage's script; run
+again with it, the stage wrote the same databases and DEF byte for byte
+(record signoff-eco-1.1c), but make runs the stage again and the new GDS time
+stamps make both halves of `make signoff` run again.
 
 | ECO target | base | final |
 |---|---|---|
@@ -58,18 +62,21 @@ half already recorded for inputs of the same content.
 | nets routed again (sign-off's count) | 581 | 959 |
 | frozen: ports, pins, pin order, outline, placement, clock tree | pass | pass |
 
-| release 1.1 figure | base (whole run, eco-1.1b) | final (partial runs, eco-1.1b) |
+| release 1.1 figure | base (whole run, signoff-eco-1.1c) | final (whole run, signoff-eco-1.1c) |
 |---|---|---|
 | setup, slow corner | +0.034 ns, the ECO's new path to `holding[49]` | +0.040 ns, the release's reset chain |
 | hold | +0.051 ns | +0.057 ns |
-| report latency | 12,612 cycles | not run (bench in the whole run) |
-| gate-level runs | 20 of 20 | 24 of 24 |
-| equivalence, rtl | proved | proved |
-| DRC, LVS | clean, 27 of 27 | not run |
-| power, IR drop | 258.65 mW, 0.17% | not run |
+| report latency | 12,612 cycles | 12,628 cycles |
+| bench items, gate-level runs | 15 of 15, 20 of 20 | 17 of 17, 24 of 24 |
+| coverage | 98.4% lines, 98.1% branches | 98.4% lines, 98.0% branches |
+| mutants | 27 of 30, 18 of 20 in control | 27 of 30, 18 of 20 in control |
+| equivalence, layout to the ECO's netlist | proved, 18,425 registers | proved, 19,156 registers |
+| rtl, layout to the patched RTL | 17,687 of 18,501 next states proved, 814 points on random runs (no difference) | 18,420 of 19,232 proved, 812 points on random runs (no difference) |
+| DRC, LVS | clean, 27 of 27 | clean, 27 of 27 |
+| power, IR drop | 258.65 mW, 0.17% | 257.91 mW, 0.11% |
 | clock insertion, skew (own report) | 2.710 ns, 0.337 ns | 2.445 ns, 0.222 ns |
 | idle ratio (own check) | 9.76% | 10.31% |
-| grid current density (own check) | worst segment at 47.7% of its limit | not run |
+| grid current density (own check) | worst segment at 47.7% of its limit | worst segment at 49.2% of its limit |
 | drawn antennas (own check) | no marker in 31 rules | no marker in 31 rules |
 | scan shift (own check) | 18,422 flip-flops | 19,153 flip-flops |
 
@@ -137,17 +144,32 @@ the build folders (runs flow-2818, dual-2818 and antenna-release).
 
 ## What is closed and open
 
-Release 1.1 is open: the final revision's whole sign-off run has not ended
-(above), its grid current density, which reads that run's IR results, has not
-run, and the released bench has not run on the ECO netlists. Ran on the ECO
-layouts of commit dd83ede (record eco-1.1b): the base's whole run (SIGNOFF
-OPEN, only the die goal open) and all its own checks; partial sign-off of
-every check but the decks, power, IR, coverage and mutants on the final
-revision, passing; its own floorplan, route, clock, scan-shift, equivalence,
-reset, idle-ratio (10.31%) and drawn-antenna checks, passing; and a second
-build of the base's ECO from an empty folder, which gave a byte-identical
-database. The die goal stands open for its configurations as for release
-1.0's.
+Release 1.1, closed on both revisions on the ECO layouts of commit dd83ede
+(record signoff-eco-1.1c, inputs of commit 22b8d65): the whole sign-off runs
+(SIGNOFF OPEN, 29 checks passed, only the die goal open) and every own check
+(floorplan, route, clock report, scan shift, equivalence, four-state reset
+checks, grid current density, idle ratio, drawn antennas); a second build of
+the base's ECO from an empty folder gave a byte-identical database (record
+eco-1.1b).
+
+Release 1.1, open:
+
+- the declaration, after `make signoff` from a clean checkout without
+  `--record` (above);
+- the die goal, as for release 1.0;
+- no check of our own proves the ECO's netlist equal to the patched copy's
+  full synthesis: the ECO's netlist takes the unchanged units from the
+  release's synthesis, the own proofs cover the patched RTL to that full
+  synthesis and the layout to the ECO's netlist, and sign-off's rtl check
+  proves all but 814 (base) and 812 (final) compare points of the layout
+  against the patched RTL, which it checks in random runs, mostly products in
+  the transform lanes. A direct proof of the base's layout against the
+  patched RTL (`equiv-direct`) ended undecided after 30 minutes (record
+  signoff-eco-1.1c);
+- the released bench, unpatched, has not run on the ECO netlists. The
+  patched bench, which sign-off runs at gate level on them, is the released
+  bench with tests added and with `event_resets` counting frames from the
+  core's release, as the two patches show.
 
 Release 1.0:
 
