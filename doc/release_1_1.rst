@@ -198,7 +198,6 @@ Limits of the stage
   layout against the ECO's netlist, register by register) and sign-off's
   ``equiv`` and ``rtl`` checks. No check of our own proves the ECO's netlist,
   whose unchanged units come from the release's synthesis, equal to the
-  patched copy's full synthesis. Sign-off's ``rtl`` check of the layout
-  against the patched RTL leaves about 810 compare points, mostly products in
-  the transform lanes, to random runs, and a direct proof with the patched
-  synthesis as hints ended undecided (record signoff-eco-1.1c).
+  patched copy's full synthesis. Sign-off's ``rtl`` check leaves some compare
+  points of the layout to random runs, and the direct proofs ended undecided
+  (record signoff-eco-1.1c, and the row in ``signoff/pending``).

@@ -62,3 +62,5 @@ eco-1.1b-dual,ECO stage (final revision),0.040,0.00,0.057,0,0 router violations,
 signoff-eco-1.1b,whole sign-off (base ECO),0.034,0.00,0.051,0,0 rule markers,2.041 cells,"release 1.1 base ECO layout of commit dd83ede, make signoff SIGNOFF_RECORD=--record: SIGNOFF OPEN, 29 checks pass; only the die goal open; 17 figures recorded; own checks pass"
 signoff-eco-1.1c,whole sign-off (base ECO),0.034,0.00,0.051,0,0 rule markers,2.041 cells,"release 1.1 base ECO layout of commit dd83ede, inputs of commit 22b8d65, make signoff SIGNOFF_RECORD=--record: SIGNOFF OPEN, 29 checks pass; only the die goal open; the 17 figures as in signoff-eco-1.1b; own checks pass"
 signoff-eco-1.1c-dual,whole sign-off (final ECO),0.040,0.00,0.057,0,0 rule markers,2.122 cells,"release 1.1 final ECO layout of commit dd83ede, inputs of commit 22b8d65, make signoff SIGNOFF_RECORD=--record: SIGNOFF OPEN, 29 checks pass; only the die goal open; 17 figures recorded; own checks pass"
+equiv-direct-eco-1.1c,proof of the base ECO layout against the patched RTL,,,,,,,"record signoff-eco-1.1c: equiv-direct INCONCLUSIVE (exit 2) after 1,789 s with the patched copy's synthesis stages as hints (396 points undecided) and after 1,791 s with the release's (89 undecided); not a pass"
+tidy,ECO stage (both revisions; scratch folder),,,,0,0 router violations,,"record signoff-eco-1.1c: the stage script of commit c5f5a86 gave functional_eco.odb, .def, .spef and reports byte-identical to the layouts of commit dd83ede for both revisions"

@@ -100,8 +100,9 @@ Proof of the layout against the RTL
 Sign-off's ``rtl`` check passes 7 of 7 items but notes that it is not a full
 proof: 17,687 of 18,501 registers' next states are proved equal to the RTL in
 the base (18,420 of 19,232 in the final revision), and 814 compare points
-(812) rest on 64 random runs of 20,000 cycles without a difference. 809 of them are in the transform lanes (the products of the
-rotators and of the cross-spectrum, for example
+(812) rest on 64 random runs of 20,000 cycles without a difference. Of the
+base's 814, 809 are in the transform lanes (the products of the rotators and
+of the cross-spectrum, for example
 ``g_lane[1].u_lane.u_fft.u_rotate_512.high_re``) and 5 are the sample
 writer's ``square``. Sign-off's ``equiv`` check proves the layout equal to
 the ECO's netlist register by register (18,425 of 18,425; 19,156 of 19,156
@@ -114,11 +115,12 @@ compare points undecided, 227 registers of the reference without a partner,
 6.7 GB peak. Run again with the release's synthesis stages as hints
 (``EQUIV_HINTS=build/flow/synth/stages``), which describe the units that the
 ECO's netlist takes from the release, it ended INCONCLUSIVE after 1,791 s
-with 89 compare points undecided (4.6 GB peak). Neither is a pass. The step from the patched copy's synthesis to
-the ECO's netlist, whose unchanged units come from the release's synthesis,
-is therefore proved by no check of our own; the own ``equiv`` proves the
-patched RTL equal to the patched copy's synthesis and the layout equal to the
-ECO's netlist.
+with 89 compare points undecided (4.6 GB peak). Neither is a pass. The step
+from the patched copy's synthesis to the ECO's netlist, whose unchanged units
+come from the release's synthesis, is therefore proved by no check of our
+own; the own ``equiv`` proves the patched RTL equal to the patched copy's
+synthesis and the layout equal to the ECO's netlist. It stands open as
+``release_1_1:merged_netlist`` in ``signoff/pending``.
 
 Stage script tidy (run tidy)
 ----------------------------

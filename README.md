@@ -75,9 +75,9 @@ stamps make both halves of `make signoff` run again.
 | DRC, LVS | clean, 27 of 27 | clean, 27 of 27 |
 | power, IR drop | 258.65 mW, 0.17% | 257.91 mW, 0.11% |
 | clock insertion, skew (own report) | 2.710 ns, 0.337 ns | 2.445 ns, 0.222 ns |
-| idle ratio (own check) | 9.76% | 10.31% |
+| idle ratio (own check) | 9.76% (simulation of eco-1.1b, read again in signoff-eco-1.1c) | 10.31% (the same) |
 | grid current density (own check) | worst segment at 47.7% of its limit | worst segment at 49.2% of its limit |
-| drawn antennas (own check) | no marker in 31 rules | no marker in 31 rules |
+| drawn antennas (own check) | no marker in 31 rules (deck run of eco-1.1b on the same GDS) | no marker in 31 rules (the same) |
 | scan shift (own check) | 18,422 flip-flops | 19,153 flip-flops |
 
 The base's latest clock pin is now a new register, ``settle_count[1]``, on a
@@ -152,7 +152,7 @@ checks, grid current density, idle ratio, drawn antennas); a second build of
 the base's ECO from an empty folder gave a byte-identical database (record
 eco-1.1b).
 
-Release 1.1, open:
+Release 1.1, open (each with its row in [signoff/pending](signoff/pending)):
 
 - the declaration, after `make signoff` from a clean checkout without
   `--record` (above);
